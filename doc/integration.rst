@@ -74,9 +74,11 @@ Resets
 
 Both resets are active low and synchronous to their own clock. What each does alone is given in the specification, section Clocks and resets.
 
-A row's ``core_rst_n`` must be asserted together with the link-layer reset of the partner of each of its eight ports and with the reset of the column spine, because each of them holds one end of a credit loop with the row. A credit sender restarts at zero credits and a receiver restarts owing its full buffer depth. If the row were reset alone, an egress whose partner had returned all 32 credits of a VC would restart at zero while the partner had none left to return, and that VC of the link would stop for good. In the other direction, the ingress would return 32 new credits to a partner still holding up to 32, which could then send 64 flits into a 32-flit queue (review finding R7).
+The eight rows of a router, the link-layer partners of all 64 ports and the column spine form one reset group, and their core resets are asserted together. The spine keeps credit counters towards every row's egress and holds credits from every row's allocator, so a reset of one row with the spine would leave the other rows' loops with the spine at mismatched counts (review findings R7 and R17). A credit sender restarts at zero credits and a receiver restarts owing its full buffer depth. If the row were reset alone, an egress whose partner had returned all 32 credits of a VC would restart at zero while the partner had none left to return, and that VC of the link would stop for good. In the other direction, the ingress would return 32 new credits to a partner still holding up to 32, which could then send 64 flits into a 32-flit queue.
 
-Both ends of each loop must also leave reset in the same ``core_clk`` cycle. A row ignores credits while it is in reset, so a partner that leaves reset first loses the credits it returns, and a partner that leaves reset last loses the row's. The row's logic leaves reset a fixed number of cycles after ``core_rst_n`` is sampled high (specification, section Clocks and resets). The chip releases the resets of the partners and the spine so that their logic, after their own reset pipelines, is out of reset in that cycle too. After the reset each receiver returns its full depth one credit a cycle from its count of credits owed, interleaved with the credits of departing flits, so no credit is lost to a collision (review finding R8).
+The ends of a loop may leave reset in different cycles. Each loop carries a ready bit from each end, and a receiver returns credits only once the sender's ready is high (specification, section Links and credits). Partners and the spine must follow the same rule towards the row's ``port_out_tx_ready`` and ``spine_out_tx_ready``, and must hold their credit counts at zero while ``port_in_rx_ready`` or ``spine_in_rx_ready`` is low. As receivers they must keep their own ready high in every cycle in which they send a credit, and send the ready and the credits to the row through the same number of registers. After the reset each receiver returns its full depth one credit a cycle from its count of credits owed, interleaved with the credits of departing flits, so no credit is lost to a collision (review finding R8).
+
+After a core reset, software writes the configuration and then sets ``CONTROL.ENABLE``. Until then the row returns no credits on its ports and forwards none to the spine, so no flit is accepted or routed on cleared configuration.
 
 An AXI reset drops a transaction in progress without a response, so the AXI master must be reset with ``axi_rst_n``.
 
@@ -90,13 +92,13 @@ Tile ``t`` of the row at position ``r`` in its router is switch port ``8r + t``,
 
    * - Row ports, slice ``t`` or ``c``
      - Connect to
-   * - ``port_in_valid``, ``port_in_flit``, ``port_in_side``, ``port_in_credit``
+   * - ``port_in_valid``, ``port_in_flit``, ``port_in_side``, ``port_in_credit``, ``port_in_tx_ready``, ``port_in_rx_ready``
      - receive side of the link layer of port ``8r + t``
-   * - ``port_out_valid``, ``port_out_flit``, ``port_out_side``, ``port_out_credit``
+   * - ``port_out_valid``, ``port_out_flit``, ``port_out_side``, ``port_out_credit``, ``port_out_tx_ready``, ``port_out_rx_ready``
      - transmit side of the link layer of port ``8r + t``
-   * - ``spine_out_valid``, ``spine_out_flit``, ``spine_out_side``, ``spine_out_row``, ``spine_out_credit``
+   * - ``spine_out_valid``, ``spine_out_flit``, ``spine_out_side``, ``spine_out_row``, ``spine_out_credit``, ``spine_out_tx_ready``, ``spine_out_rx_ready``
      - column ``c`` of the spine, entry from row ``r``
-   * - ``spine_in_valid``, ``spine_in_flit``, ``spine_in_side``, ``spine_in_credit``
+   * - ``spine_in_valid``, ``spine_in_flit``, ``spine_in_side``, ``spine_in_credit``, ``spine_in_tx_ready``, ``spine_in_rx_ready``
      - column ``t`` of the spine, exit into tile ``t`` of row ``r``
 
 Column ``c`` of the spine joins ``spine_out`` slice ``c`` of the eight rows to ``spine_in`` slice ``c`` of the eight rows and delivers each flit to the row named by its ``spine_out_row``. ``spine_out_credit`` returns one credit for each slot that the spine frees in its buffer for that column and VC, and the row starts with none. The spine sends into ``spine_in`` slice ``t`` only against the credits of the link partner of port ``8r + t``, which the row forwards on ``spine_in_credit``. To keep one flit per cycle on a column and VC, the spine's buffer must cover the whole credit loop, from the row's grant through the spine and back to the row's allocator.
@@ -122,14 +124,14 @@ Which ports of a router are terminal, local and global ports is configuration. E
      - port of the router's global link ``j``, ``j`` from 0 to 15
      - alike
    * - ``LOCAL_PORT[r]``
-     - port on which this row sends towards router ``r``
-     - the row's own local link to router ``r``
+     - port of the router's local link to router ``r``
+     - alike
 
 Ports named in neither ``LOCAL_PORT`` nor ``GLOBAL_PORT`` are terminal ports.
 
-Each row should carry a local link to every other router of the group (review finding R3). A row's tables learn the levels of router ``r`` only from head flits that arrive over a local link from router ``r``, because each egress writes its own router's levels into the heads it sends. Merge sharing spreads such a record to the eight tiles of the row, but not to other rows. In a row without a link from router ``r``, that router's 16 entries fade to mid-scale and stay there, and route choices misjudge those links as in the review's failing case.
+A router has one local link to each other router of its group, ``TABLE_ENTRIES/16 - 1`` in all (11 at 192 entries), and the eight rows share them. A head for router ``r`` that enters in any row crosses the column spine to the row of ``LOCAL_PORT[r]``. A table learns the levels of router ``r`` from heads that arrive on the link from ``r`` in its own row and, through the egress's spine records, from heads of ``r`` that leave through its row (specification, section Merge sharing). The earlier rule of a local link to every router in every row would take ``8 x 11 + 16`` ports at 192 entries and cannot be met, so it is not used (review finding R15).
 
-The rule takes ``TABLE_ENTRIES/16 - 1`` ports in each row. With its 16 global links, a router then needs ``8 x (TABLE_ENTRIES/16 - 1) + 16`` of its 64 ports before any terminal port, which is 56 at 96 entries, 64 at 112 and 72 at the planned 128. The rule can therefore be met at 96 entries (leaving 8 terminal ports) and at 112 (leaving none), but not at 128 or more. At those sizes some rows lack a link to some routers, and R3 remains open for their entries.
+Every column must hold ports of one kind: global, local or terminal. Output VC ownership and spine credits are kept per column and VC, and the spine's buffer for a row, column and VC is one channel of the channel dependency graph, shared by the eight ports of that column. With one kind of port in a column, that buffer carries a single class of channel, and the order of channels in the specification (section Route choice) still holds. If a local and a global port shared a column, first local hops and first global hops would wait on the same buffer and credits on VC 0, and two routers could deadlock (review finding R16). A terminal port in a column with a global or local port closes a cycle in the same way, because traffic to terminals also uses VC 0. At 192 entries the layout is two global columns, two local columns (11 ports, 5 unused) and four terminal columns.
 
 Level vector
 ------------

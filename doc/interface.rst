@@ -37,6 +37,10 @@ Row ports
      - out
      - 32
      - ingress credits, one bit per VC per tile
+   * - ``port_in_tx_ready``, ``port_in_rx_ready``
+     - in, out
+     - 8, 8
+     - link partner's sender ready, ingress ready
    * - ``port_out_valid``, ``port_out_flit``, ``port_out_side``
      - out
      - 8, 1024, 64
@@ -45,6 +49,10 @@ Row ports
      - in
      - 32
      - credits from the link partner
+   * - ``port_out_tx_ready``, ``port_out_rx_ready``
+     - out, in
+     - 8, 8
+     - egress ready, link partner's receiver ready
    * - ``spine_out_valid``, ``spine_out_flit``, ``spine_out_side``, ``spine_out_row``
      - out
      - 8, 1024, 64, 24
@@ -53,6 +61,10 @@ Row ports
      - in
      - 32
      - credits of column ``c``
+   * - ``spine_out_tx_ready``, ``spine_out_rx_ready``
+     - out, in
+     - 8, 8
+     - allocator's counters of column ``c`` ready, column ``c``'s receiver ready
    * - ``spine_in_valid``, ``spine_in_flit``, ``spine_in_side``
      - in
      - 8, 1024, 64
@@ -61,6 +73,10 @@ Row ports
      - out
      - 32
      - tile ``t``'s link partner credits, forwarded to the spine
+   * - ``spine_in_tx_ready``, ``spine_in_rx_ready``
+     - in, out
+     - 8, 8
+     - spine's sender ready towards tile ``t``, tile ``t``'s egress ready
    * - ``glv_in``
      - in
      - 48
@@ -79,7 +95,7 @@ Row ports
 Tile ports
 ----------
 
-The tile's link, spine and level ports have the names and widths of one slice of the row's ports. The ports towards the row top are listed below.
+The tile's link, spine and level ports have the names and widths of one slice of the row's ports, with the spine's ready bits ``spine_in_tx_ready`` and ``spine_in_rx_ready`` but without ``spine_out_*``, which the row top drives. The ports towards the row top are listed below.
 
 .. list-table:: ``dfly_tile`` ports towards the row top
    :header-rows: 1
@@ -120,6 +136,10 @@ The tile's link, spine and level ports have the names and widths of one slice of
      - in
      - 8, 4, 6, 16
      - configuration
+   * - ``cfg_enable``
+     - in
+     - 1
+     - ``CONTROL.ENABLE``
    * - ``cfg_local_port``, ``cfg_global_port``
      - in
      - 6 per entry
@@ -180,6 +200,11 @@ Addresses are byte addresses of 32-bit registers. Unused bits read 0 and ignore 
      - RW
      - 0
      - [31:0] free for software
+   * - 0x018
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: credits are returned and forwarded, set after the configuration is written
    * - 0x040 + 4r
      - ``LOCAL_PORT[r]``
      - RW
@@ -230,5 +255,9 @@ Collisions and ordering
      - no register changes, SLVERR once the core reset ends
    * - AXI reset during an access
      - no response, a write takes effect when its address and data were both accepted by the edge that first samples ``axi_rst_n`` low
+   * - ``CONTROL.ENABLE`` cleared while flits are in the row
+     - no credit is returned or forwarded once the change has taken effect (within eight cycles), flits in the row leave it, the credits owed are returned once the bit is set again
+   * - ingress record and spine record in one tile in one cycle
+     - the ingress record is offered and the spine record is dropped
    * - flit on a VC with a full buffer
      - dropped and counted in ``COUNT[t][5]``

@@ -6,7 +6,7 @@ Two protocols of the row are shared by several units that read and write the sam
 Runs
 ----
 
-``make model`` generates each verifier with Rumur, compiles it with ``gcc -O2 -mcx16`` into ``build/model/`` and runs it on four threads. A run that takes longer than five minutes fails. Three runs change one constant of a model and must fail with a given message. They reproduce the cases at the end of this document and show that the checks can fail. ``make model`` is not part of CI.
+``make model`` generates each verifier with Rumur, compiles it with ``gcc -O2 -mcx16`` into ``build/model/`` and runs it on ``MODEL_THREADS`` threads (4 unless set). A run that takes longer than five minutes fails. Four runs change one constant of a model and must fail with a given message. They reproduce the cases at the end of this document and show that the checks can fail. ``make model`` is not part of CI.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -20,42 +20,48 @@ Runs
    * - ``credit_protocol``
      - ``credit_protocol.m``
      - no error
-     - 4,242,654
-     - 21,060,447
-     - 65 s
+     - 4,266,374
+     - 21,164,811
+     - 116 s
    * - ``request_pipeline``
      - ``request_pipeline.m``
      - no error
      - 448,935
      - 4,551,564
-     - 47 s
+     - 105 s
    * - ``credit_release``
-     - ``credit_protocol.m``, ``HOLD_CREDITS`` false
+     - ``credit_protocol.m``, ``READY_RULE`` false
      - fails, case 1
-     - 31
-     - 47
+     - 62
+     - 121
+     - below 1 s
+   * - ``credit_ahead``
+     - ``credit_protocol.m``, ``CREDIT_AFTER_READY`` false
+     - fails, case 4
+     - 67
+     - 124
      - below 1 s
    * - ``stale_request``
      - ``request_pipeline.m``, ``GRANT_WINDOW`` 0
      - fails, case 2
-     - 243
-     - 413
+     - 172
+     - 301
      - below 1 s
    * - ``back_to_back``
      - ``request_pipeline.m``, ``RUN_LIMIT`` 5
      - fails, case 3
-     - 97,969
-     - 276,296
-     - 3 s
+     - 246,028
+     - 987,015
+     - 24 s
 
-Times are the verifier's own, measured on a machine shared with other jobs (load average 3 to 10). The whole target took 4 minutes, generation and compilation included. Rumur 2025.02.02 and gcc 12.4 were used.
+Times are the verifier's own, measured with ``MODEL_THREADS=2`` on a machine shared with other jobs (load average 8 to 11). The whole target took 6.5 minutes, generation and compilation included. Rumur 2025.02.02 and gcc 12.4 were used. A failing run stops at the first error that one of its threads finds, so its state count and the conservation check that fails (on the port link or on the spine) change from run to run.
 
 Altered copies of the models, which are not kept, showed that further checks can fail. A departing flit that does not raise the count of credits owed breaks credit conservation, a head that claims an owned output VC breaks the ownership invariant, and a tail that is not eligible on its own output VC triggers the deadlock check.
 
 Credit protocol model
 ---------------------
 
-``credit_protocol.m`` is a message model. Every rule is one event at one end of a link: a flit or a credit sent or taken, a reset asserted or released. The wires hold one flit and one credit per VC in each direction, so every latency and every order of events at the two ends is explored.
+``credit_protocol.m`` is a message model. Every rule is one event at one end of a link: a flit or a credit sent or taken, a ready bit registered at the other end, a reset asserted or released, or ``CONTROL.ENABLE`` set. The wires hold one flit and one credit per VC in each direction, so every latency and every order of events at the two ends is explored.
 
 .. list-table:: Agents of the credit protocol model
    :header-rows: 1
@@ -65,32 +71,34 @@ Credit protocol model
      - State
    * - Link partner
      - sender on ``port_in``
-     - credits held per input VC (0 after reset), open packet per input VC
+     - credits held per input VC (0 after reset), open packet per input VC, ``port_in_rx_ready`` as registered
    * - Row ingress
      - receiver on ``port_in``
-     - buffer per input VC, credits owed per input VC (the depth after reset)
+     - buffer per input VC, credits owed per input VC (the depth after reset), ``port_in_tx_ready`` as registered, ``CONTROL.ENABLE``
    * - Allocator
      - sender on ``spine_out``
-     - owner per output VC, spine credits held per output VC (0 after reset)
+     - owner per output VC, spine credits held per output VC (0 after reset), ``spine_out_rx_ready`` as registered
    * - Column
      - receiver on ``spine_out``
-     - credits owed per output VC (the depth after reset), open packet per output VC
+     - credits owed per output VC (the depth after reset), open packet per output VC, ``spine_out_tx_ready`` as registered
 
 Two input VCs share the link and compete for two output VCs of one column. Both receivers hold two flits per VC. Packets have one or two flits, and each flit carries its input VC, output VC, head and tail markers and a one-bit sequence number per input VC. The allocator moves the front flit of an input VC to the spine when it holds a spine credit and its output VC is free (head) or owned by this input VC (tail). A head of a two-flit packet claims the output VC and the tail releases it.
 
-The run starts with all three agents in reset. A joint reset of all three can be asserted once, at any point. It discards every flit and credit on the wires and returns the model to its start state, so one reset reaches every state that more resets would, and the deadlock checks cannot be met by a reset. Each agent then leaves reset on its own, in any order.
+The run starts with the partner, the row and the column in reset. The ingress and the allocator share the row's reset. A joint reset of all three can be asserted once, at any point. It discards every flit and credit on the wires, clears every registered ready bit and ``CONTROL.ENABLE``, and returns the model to its start state, so one reset reaches every state that more resets would, and the deadlock checks cannot be met by a reset. Each of the three then leaves reset on its own, in any order and after any number of events at the others.
+
+A ready output is high while its end is out of reset. The register of it at the other end is held low while that end is in reset, and rises in a rule of its own at any time after both ends are out of reset, so every delay of the ready path is explored. A receiver returns a credit only while its register of the sender's ready is high, and the ingress only while ``CONTROL.ENABLE`` is also set. A sender sends only while its register of the receiver's ready is high, and takes a credit from the wire only after that register has risen (rule 3). A credit that reaches a sender in reset or before that register has risen is ignored, as in the hardware, and is lost. Software sets ``CONTROL.ENABLE`` once after each reset, at any time after the row is out of reset.
 
 .. list-table:: Checks of the credit protocol model
    :header-rows: 1
 
    * - Property
      - Check
-   * - No buffer overflow
+   * - No flit without a credit
      - a flit taken by a full ingress buffer, a count of credits owed above the depth, and a credit that takes a sender above the depth are errors
    * - Credits conserved
-     - per input VC, credits held + flits on the link + flits buffered + credits owed + credits on the wire equal the depth, and the same per output VC on the spine
+     - once both ends of a loop are out of reset, per input VC credits held + flits on the link + flits buffered + credits owed + credits on the wire equal the depth, and the same per output VC on the spine, so no credit is lost or duplicated
    * - Unexpected messages
-     - a flit that reaches an agent in reset, a credit that reaches an agent in reset, a head inside an open packet and a tail without its head are errors
+     - a flit that reaches an agent in reset, a head inside an open packet and a tail without its head are errors
    * - One owner per output VC
      - the owner table and the packet that each input VC has in progress agree in both directions, and a buffered tail belongs to the packet that owns its output VC
    * - No interleaving on an output VC
@@ -100,13 +108,15 @@ The run starts with all three agents in reset. A joint reset of all three can be
    * - No deadlock
      - Rumur's deadlock detection (in every state some rule changes the state), and two liveness properties. From every state the buffers and wires can empty, and every sender can regain its full credit.
 
-Covers confirm that a head waits for an output VC owned by the other input VC, that a buffer fills, that a flit departs while reset credits are still owed (Design review, finding R8), and that one agent is out of reset while another is in reset.
+A flit sent without a credit would take a receiver beyond its depth or break conservation, so the first two checks cover it. Covers confirm that a head waits for an output VC owned by the other input VC, that a buffer fills, that a flit departs while reset credits are still owed (Design review, finding R8), that one agent is out of reset while another is in reset, that the ingress holds its reset credits until it registers the partner's ready and until ``CONTROL.ENABLE`` is set, and that a credit waits on the wire until the allocator registers the column's ready.
 
 The model leaves out the following.
 
-* The egress loop on ``port_out`` has the same protocol with the roles exchanged and is not modelled separately.
+* The egress loop on ``port_out`` has the same protocol with the roles exchanged and is not modelled separately. The ``spine_in`` loop, in which the egress forwards the partner's credits to the column, is not modelled.
 * The rate of one credit per VC per cycle is not modelled. Credits can take any time, so conservation is checked for every rate.
-* The two ends enter reset together, as the specification requires. The specification's minimum reset length of 16 cycles is what empties the wires.
+* A reset is asserted at all ends together, as the specification requires, and empties the wires and the ready registers at once. In the hardware the minimum reset length of 16 cycles does this, and it must exceed the flight time of a flit, a credit and a ready bit. Otherwise a receiver that leaves reset early can still register the sender's ready from before the reset.
+* The register of a ready output is folded into the delay of the ready path.
+* ``CONTROL.ENABLE`` is set once after each reset and never cleared. Clearing it in operation only holds back the ingress credits, and the model already lets a credit wait for any time, so clearing adds no new order of events.
 * The order between the two input VCs is a free choice. Fairness is not checked, and the liveness properties show that the buffers can empty, not that they will under round-robin.
 * Depths are 2 instead of 32. The one-bit sequence number finds a lost, repeated or exchanged neighbouring flit. The paths are first-in first-out, so no longer reordering can arise.
 
@@ -173,12 +183,14 @@ The model leaves out the following.
 Rules for the specification
 ---------------------------
 
-The models rely on the rules below, and the specification must state each of them. A model run fails without rules 2, 5 and 7.
+The models rely on the rules below, and the specification must state each of them. A model run fails without rules 2, 3, 7 and 9.
 
-#. A joint reset is asserted at both ends of every credit loop in the same cycle and lasts long enough that every flit and credit on the wires is discarded. In the cycle in which reset is asserted, reset takes precedence over every other update of a credit count, a count of credits owed, a buffer pointer and an output VC owner. A flit read in that cycle is not credited, because the count of credits owed is set to the depth instead.
-#. A receiver returns no credit while the sender at the other end of its loop is in reset. Both ends therefore leave reset in the same cycle, and a sender takes a credit that arrives in its first cycle out of reset (case 1).
+#. A joint reset is asserted at both ends of every credit loop in the same cycle and lasts long enough that every flit, credit and ready bit on the wires is discarded. The ends may leave it in different cycles. In the cycle in which reset is asserted, reset takes precedence over every other update of a credit count, a count of credits owed, a buffer pointer and an output VC owner. A flit read in that cycle is not credited, because the count of credits owed is set to the depth instead.
+#. A sender's ready rises only once its credit counters are out of reset, and the receiver's register of it is held low during the receiver's reset. A receiver returns credits only while that register is high and keeps the credits owed until then (case 1).
+#. A sender holds zero credits, sends nothing and ignores the credit bus while its register of the receiver's ready is low. A receiver's credit must therefore never reach the sender's credit counter before the receiver's ready has reached the sender's register. The path of a credit, from the count of credits owed to the sender's counter, must take at least as many cycles as the path of the ready, from the receiver's first cycle out of reset to the sender's register (case 4).
+#. While ``CONTROL.ENABLE`` is clear the ingress returns no credits and keeps counting the credits owed, and once it is set it returns them. The ready outputs do not depend on it.
 #. The buffers are empty in the first cycle out of reset, so no flit is read in that cycle and the only credits owed are the reset credits.
-#. A flit that reaches a full buffer or an agent in reset, and a credit that reaches an agent in reset or would take a sender above the depth, are protocol errors. Under rules 1 and 2 none of them occurs.
+#. A flit that reaches a full buffer or an agent in reset, and a credit that would take a sender above the depth, are protocol errors. A credit that reaches a sender in reset or before its register of the receiver's ready has risen is ignored and lost. Under rules 1 to 3 none of them occurs.
 #. At each allocation the allocator counts its grants to each input VC of the last three cycles and considers the request entry at that index. An input VC is eligible only if its request count exceeds that number. A grant to an input VC whose buffered flits are all granted is therefore never made, and a tile that received one would have no flit to read (case 2).
 #. A flit written in cycle W is in ``req_*`` in cycle W + 1. A grant made in cycle A moves the read pointer at the end of cycle A + 1 and is reflected in ``req_*`` from cycle A + 3. The request count is the number of buffered flits not yet read, saturating at 4. The allocator reads only the entry at the index of its grants in flight and whether the count exceeds it.
 #. A granted head claims its output VC and a granted tail releases it, both at allocation, and the next allocation sees the change. A single-flit packet claims and releases in one grant, so another input VC can claim the output VC in the next cycle. An input VC is eligible when the output VC of its considered entry is free or owned by it. The checks on the flits read show that a head then never finds its output VC owned by its own input VC and a tail never finds it free, so the rule needs no distinction between heads and tails.
@@ -191,14 +203,15 @@ Counterexamples
 
 Cycles are counted from the first step of each trace.
 
-Case 1, credit returned to a sender in reset. The run ``credit_release`` lets a receiver return credits while its sender is still in reset.
+Case 1, credit returned before the sender is ready. The run ``credit_release`` drops the ready rule, so a receiver returns credits as soon as it is out of reset (the ingress once ``CONTROL.ENABLE`` is set). One trace it gave is the following.
 
-#. All agents are in reset. The ingress owes 2 credits on each VC and the link partner holds none.
-#. The row leaves reset while the link partner stays in reset.
-#. The ingress returns one credit on VC 0.
-#. The link partner takes the credit while in reset, which is an error.
+#. All agents are in reset. The column owes 2 credits on each output VC and the allocator holds none.
+#. The column leaves reset while the row stays in reset.
+#. The column returns one credit on output VC 0.
+#. The allocator, still in reset, ignores the credit.
+#. The row leaves reset. Output VC 0 of the spine loop now counts one credit instead of two, and the conservation check fails.
 
-In the hardware the credit is dropped. The VC then runs with one credit less for good, and a VC that loses all its reset credits never sends again. The same holds on ``spine_out`` when the column leaves reset before the row, and on ``port_out`` when the partner leaves reset before the row. Rule 2 excludes it, and the Integration notes, section Resets, ask for the release in the same cycle. Test scenario: ``tests/cases/murphi_release_skew.txt``.
+The VC then runs with one credit less for good, and a VC that loses all its reset credits never sends again. The same holds on ``port_in`` when the row leaves reset before the partner, and on ``port_out`` when the partner leaves reset before the row. Rule 2 excludes it, because the column returns nothing until it has registered ``spine_out_tx_ready``, which rises only when the row is out of reset. The reference model's credit tests repeat the case cycle by cycle. Test scenario: ``tests/cases/murphi_release_skew.txt``.
 
 Case 2, head granted twice on a stale request. The run ``stale_request`` makes the allocator ignore its grants in flight, as a request loop without them would (Design review, finding R1).
 
@@ -207,7 +220,7 @@ Case 2, head granted twice on a stale request. The run ``stale_request`` makes t
 #. Cycle 2. Column 0 has a credit, and the head is granted. Tile 1 VC 0 owns the output VC of column 0.
 #. Cycle 3. The allocator input register still shows the head, because the request cannot reflect the grant before cycle 6. The head is considered again and is eligible, since its own input VC owns the output VC. It is granted a second time while the tile reads it, and no flit is left for that grant.
 
-With rule 5 the allocator counts one grant in flight in cycle 3, the request count of 1 does not exceed it, and the VC is not eligible. Test scenario: ``tests/cases/murphi_stale_request.txt``.
+With rule 7 the allocator counts one grant in flight in cycle 3, the request count of 1 does not exceed it, and the VC is not eligible. Test scenario: ``tests/cases/murphi_stale_request.txt``.
 
 Case 3, one input VC granted in five consecutive cycles. The run ``back_to_back`` fails when an input VC is granted five cycles in a row, and its trace shows the path.
 
@@ -219,3 +232,13 @@ Case 3, one input VC granted in five consecutive cycles. The run ``back_to_back`
 #. Cycles 5 and 6. Tile 0 VC 0 is granted its two flits for column 0.
 
 Test scenario: ``tests/cases/murphi_back_to_back.txt``.
+
+Case 4, credit ahead of the receiver's ready. The run ``credit_ahead`` lets a sender take a credit from the wire before it has registered the receiver's ready, as a credit path shorter than the ready path would. One trace it gave is the following.
+
+#. All agents are in reset. The ingress owes 2 credits on each VC and the link partner holds none.
+#. The row and the column leave reset, and software sets ``CONTROL.ENABLE``.
+#. The partner leaves reset, and the row registers ``port_in_tx_ready``.
+#. The ingress returns one credit on VC 0.
+#. The partner has not yet registered ``port_in_rx_ready`` and ignores the credit. VC 0 of the port link now counts one credit instead of two, and the conservation check fails.
+
+The specification's two ready rules alone do not exclude this. A ready output comes from a register, so it can rise a cycle after its end leaves reset, while nothing stops the receiver from returning a credit in that first cycle if it has already registered the sender's ready. Whether the credit then overtakes the ready depends on the registers on each path at both ends. Rule 3 excludes it. In the row, the ingress returns nothing before software has set ``CONTROL.ENABLE``, and the first AXI write after a core reset is accepted in cycle R + 5 at the earliest, when the ready outputs rise. A partner or a spine column that returns credits as soon as it has registered the row's ready has no such margin. The test scenario checks the row's side of the rule on ``spine_out``, where the row is the sender. Test scenario: ``tests/cases/murphi_credit_ahead.txt``.

@@ -59,7 +59,9 @@ A core reset alone clears the datapath, the congestion tables, all credit counte
 
 An AXI reset alone returns the AXI slave to idle. It drops the transaction in progress without a response. The readies fall at the first ``axi_clk`` edge that samples ``axi_rst_n`` low, so no transfer is accepted after that edge. A register write takes effect when its address and data were both accepted by that edge. Traffic, the tables and the configuration are not affected. The first transfer after an AXI reset is accepted at the third ``axi_clk`` edge after ``axi_rst_n`` is first sampled high.
 
-A row's core reset is asserted together with the link-layer reset of every port partner and of the column spine (see the integration notes), lasts at least 16 ``core_clk`` cycles and is released in the same cycle at both ends of every link. Every credit sender restarts at zero credits and every receiver restarts owing its full depth. A shorter reset, or a release at different times, can lose or duplicate credits that are on the wire. No port accepts a transfer while the logic behind it is in reset: flits at ``port_in_*`` and ``spine_in_*`` are ignored and no credit is returned until the core logic is out of reset.
+A row's core reset is asserted together with the core reset of the other seven rows of its router, the link-layer reset of every port partner of the router and the reset of the column spine, because these blocks share credit loops (see the integration notes). It lasts at least 16 ``core_clk`` cycles, and longer than the register stages that a ready bit passes between the two ends of any loop, so that no end leaves reset while it still sees the other end's ready from before the reset. Every credit sender restarts at zero credits and every receiver restarts owing its full depth. The ends of a loop may leave reset in different cycles, because credits wait for the ready bits described under Links and credits. No port accepts a transfer while the logic behind it is in reset: flits at ``port_in_*`` and ``spine_in_*`` are ignored and no credit is returned until the core logic is out of reset.
+
+A core reset also clears ``CONTROL.ENABLE``. Until software sets it again, after it has written the configuration, the ingress returns no credits and the egress forwards none, so no flit enters the row and no head is routed on the reset values of the configuration. Both keep their counts of credits owed and return them once the bit is set. Clearing the bit in operation stops the return of credits in the same way, and flits already in the row still leave it.
 
 Links and credits
 -----------------
@@ -71,6 +73,39 @@ The sideband carries the VC in ``side[1:0]``, the head marker in ``side[2]`` and
 A receiver keeps for each VC a count of credits owed. Reset sets it to the buffer depth (32 at the ingress). A departing flit raises it by one. In every cycle in which the count is non-zero, the receiver sends one credit on that VC and lowers the count by one. Reset credits and the credits of departing flits therefore never collide, and all credits reach the sender one per cycle.
 
 A sender keeps for each VC a count of credits held, zero after reset. A returned credit raises it and a sent flit lowers it. A flit is sent only with a credit held. A flit that arrives at the ingress on a VC whose buffer is full is a protocol error of the sender. It is dropped and counted in the tile's credit error counter. A credit that would take a sender above the receiver's depth is also a protocol error. Reset wins in the cycle in which it is asserted, so a flit read in that cycle returns no credit, and nothing is read in the first cycle out of reset. The model checking of this protocol is described in the model checking document.
+
+Every credit loop carries two ready bits, one from each end. The sender's ready (``*_tx_ready``) is high while its credit counters are out of reset, and the receiver's ready (``*_rx_ready``) is high while its buffer and its counts of credits owed are out of reset. Both are low during reset and are driven from registers. A receiver sends credits only while the sender's ready, as registered once at the receiver, is high, and keeps the credits owed until then. A sender counts a credit only in a cycle in which the receiver's ready is high at its pins, and while the receiver's ready is low it holds zero credits and sends no flit. A flit that is in the egress when the partner's ready falls is dropped. A receiver's ready is high in every cycle in which it sends a credit, and its ready and its credits reach the sender through the same number of registers, so that no credit arrives ahead of the ready that makes the sender count it. The two ends of a loop can therefore leave reset in any order and in any cycles without losing or duplicating a credit. A partner or spine column must follow the same two rules.
+
+.. list-table:: Ready bits of the row's credit loops
+   :header-rows: 1
+
+   * - Loop
+     - Flit sender
+     - Receiver
+     - Sender's ready
+     - Receiver's ready
+   * - ``port_in``
+     - link partner
+     - tile ingress
+     - ``port_in_tx_ready`` (in)
+     - ``port_in_rx_ready`` (out)
+   * - ``port_out``
+     - tile egress
+     - link partner
+     - ``port_out_tx_ready`` (out)
+     - ``port_out_rx_ready`` (in)
+   * - ``spine_out``
+     - row allocator
+     - spine column
+     - ``spine_out_tx_ready`` (out)
+     - ``spine_out_rx_ready`` (in)
+   * - ``spine_in``
+     - spine column
+     - tile egress
+     - ``spine_in_tx_ready`` (in)
+     - ``spine_in_rx_ready`` (out)
+
+The row's ready outputs rise in cycle R + 5 and do not depend on ``CONTROL.ENABLE``, so clearing the bit never makes a partner drop the credits it holds. The egress forwards the link partner's credits to the spine, so its counts of credits owed on ``spine_in_credit`` are the partner's credits that it has received and not yet forwarded.
 
 Head flit
 ---------
@@ -231,21 +266,23 @@ The budget is 12 cycles from ``port_in`` to ``spine_out``, and the pipeline take
 Allocation and crossbar
 -----------------------
 
-The allocator is separable and input first. In each cycle every tile picks one input VC among its eligible VCs, and every column then picks one tile among the tiles whose picked VC targets it. Both arbiters grant the least recently granted contender, the lower index first after reset, and a tile's VC arbiter moves only when the tile is granted. An input VC is eligible when its considered request entry exists, the output VC of that entry in its column is free or already owned by this input VC, and the allocator holds a spine credit for that column and output VC. A tile whose picked VC loses at its column gets no grant in that cycle. A granted head claims the output VC for its input VC, a granted tail releases it (a single-flit packet does both), and every grant consumes one spine credit. The allocator keeps 8 x 4 spine credit counters of 6 bits, zero after reset, raised by ``spine_out_credit`` (registered beside the column) and lowered by grants. A credit at the pins in cycle X can be used by the allocation in cycle X + 2. The column spine holds at most 63 credits per VC for a row, and returns no credit before the core logic is out of reset (cycle R + 4). Credits that arrive earlier are dropped. Contending tiles on one column are served in round-robin order, so the order among them is free but every contender is served within eight grants of that column.
+The allocator is separable and input first. In each cycle every tile picks one input VC among its eligible VCs, and every column then picks one tile among the tiles whose picked VC targets it. Both arbiters grant the least recently granted contender, the lower index first after reset, and a tile's VC arbiter moves only when the tile is granted. An input VC is eligible when its considered request entry exists, the output VC of that entry in its column is free or already owned by this input VC, and the allocator holds a spine credit for that column and output VC. A tile whose picked VC loses at its column gets no grant in that cycle. A granted head claims the output VC for its input VC, a granted tail releases it (a single-flit packet does both), and every grant consumes one spine credit. The allocator keeps 8 x 4 spine credit counters of 6 bits, zero after reset, raised by ``spine_out_credit`` (registered beside the column) and lowered by grants. A credit at the pins in cycle X can be used by the allocation in cycle X + 2. The column spine holds at most 63 credits per VC for a row. It returns credits only while the column's ``spine_out_tx_ready`` is high, and the allocator holds a column's counters at zero while its ``spine_out_rx_ready`` is low. Contending tiles on one column are served in round-robin order, so the order among them is free but every contender is served within eight grants of that column.
 
 Each tile drives its lane (``xb_*``) along the row. At each column, a multiplexer selected by the grant delayed to the lane's cycle feeds the ``spine_out`` register, which also takes the output row from ``xb_row``.
 
 Egress
 ------
 
-The egress registers the spine flit, overwrites ``levels``, ``src_router`` and ``src_group`` of a head flit with the router's ``glv_in``, its own router ID and group, and drives ``port_out`` from a register, three cycles after ``spine_in``. It counts downstream credits per VC (zero after reset, raised by ``port_out_credit``, lowered by each flit sent). Its level is ``min(7, (128 - free) / 16)``, where ``free`` is the sum of the four counts, so it is 7 after reset until the partner's credits return. The row's level registers reset to 0, so ``glv_out`` reads 0 during reset and until the tile's level reaches it, about cycle R + 6. A credit change shows in the level two cycles later, and the level reaches ``glv_out`` two cycles after that. ``glv_in`` passes two row registers and one tile register, so a change at the row pins in cycle t is in the own row of every table at the end of cycle t + 3 and in the heads that the egress sends from cycle t + 3. ``port_out_credit`` is registered and forwarded on ``spine_in_credit``, because the column spine sends to the egress on the link partner's credits.
+The egress registers the spine flit, overwrites ``levels``, ``src_router`` and ``src_group`` of a head flit with the router's ``glv_in``, its own router ID and group, and drives ``port_out`` from a register, three cycles after ``spine_in``. It counts downstream credits per VC (zero after reset, raised by ``port_out_credit``, lowered by each flit sent). Its level is ``min(7, (128 - free) / 16)``, where ``free`` is the sum of the four counts, so it is 7 after reset until the partner's credits return. The row's level registers reset to 0, so ``glv_out`` reads 0 during reset and until the tile's level reaches it, about cycle R + 6. A credit change shows in the level two cycles later, and the level reaches ``glv_out`` two cycles after that. ``glv_in`` passes three row registers (at the west pins, in the middle of the strip and above each half of the row) and one tile register, so a change at the row pins in cycle t reaches all eight tiles together, is in the own row of every table at the end of cycle t + 4 and is in the heads that the egress sends from cycle t + 4. These registers follow ``glv_in`` also during a core reset, so the first heads after a reset carry the router's levels. ``port_out_credit`` is registered, counted and forwarded on ``spine_in_credit`` one credit a cycle per VC, because the column spine sends to the egress on the link partner's credits. A credit at ``port_out_credit`` in cycle X is on ``spine_in_credit`` in cycle X + 2 unless earlier credits of its VC are still waiting. Forwarding waits while ``CONTROL.ENABLE`` is clear or the spine's ``spine_in_tx_ready`` is low, and the credits wait in a count per VC.
 
 Merge sharing
 -------------
 
-A tile that writes an ingress record also offers it on ``merge_out_*``, from the head's cycle 3. It holds one offered record, and a newer record replaces one that has not been taken. The row takes one offered record per cycle with a pointer that rotates over the tiles from tile 0 after reset, and in the next cycle raises ``merge_out_ack`` at that tile and broadcasts the record on ``merge_in_*`` to all eight tiles. An acknowledge in cycle t takes the record that the tile offered in cycle t - 1, and the row skips that tile in cycle t. The pointer visits every offering tile within eight cycles, so a record offered in cycle t is written in every table by cycle t + 12 unless a newer record of the same tile replaces it first.
+A tile that writes an ingress record also offers it on ``merge_out_*``, from the head's cycle 3. The egress offers a second kind of record: a head at ``spine_in`` whose ``src_group`` is the own group and whose ``src_router`` is another router of the group still carries that router's ``levels``, written by the egress where the head last left a router. Such a spine record is offered from the second cycle after the head is at ``spine_in``, before the egress overwrites the fields. The tile holds one offered record. A newer record of either kind replaces one that has not been taken, and when both kinds are offered in one cycle the ingress record is kept and the spine record is dropped. The row takes one offered record per cycle with a pointer that rotates over the tiles from tile 0 after reset, and in the next cycle raises ``merge_out_ack`` at that tile and broadcasts the record on ``merge_in_*`` to all eight tiles. An acknowledge in cycle t takes the record that the tile offered in cycle t - 1, and the row skips that tile in cycle t. The pointer visits every offering tile within eight cycles, so a record offered in cycle t is written in every table by cycle t + 12 unless a newer record of the same tile replaces it first.
+
+With spine records, every table hears of a router of the group whenever heads from it arrive at this row or leave through it, in whichever row the local link to that router ends. The router therefore needs only one local link to each other router, and the rows share them (integration notes, section Routing configuration). A router whose heads never pass a row is heard only through that row's fade, which takes its entries to mid-scale.
 
 Registers
 ---------
 
-The register file lives in ``core_clk`` and is reached through the AXI4-Lite slave, one access at a time. The map, access rules and collisions are in the interface description. Configuration registers are static. Software changes them only while no traffic flows, and a change takes effect within eight cycles. ``LOCAL_PORT`` names the row's own local links and can differ between the rows of a router. ``ROUTER``, ``BIAS``, ``FADE`` and ``GLOBAL_PORT`` must be equal in all eight rows.
+The register file lives in ``core_clk`` and is reached through the AXI4-Lite slave, one access at a time. The map, access rules and collisions are in the interface description. Configuration registers are static. Software changes them only while no traffic flows. A write reaches the configuration registers of all eight tiles in the same cycle. If the later of its address and data is accepted at the ``axi_clk`` edge that starts cycle W, the tiles hold the new value from cycle W + 6 on, and the change takes effect within eight cycles of that edge. ``ROUTER``, ``BIAS``, ``FADE``, ``LOCAL_PORT`` and ``GLOBAL_PORT`` must be equal in all eight rows, because the rows share the router's local links. ``CONTROL.ENABLE`` is the one register that changes in operation, and a change of it also takes effect within eight cycles.

@@ -3,7 +3,7 @@ from typing import NamedTuple
 
 from .flit import (LINKS_PER_ROUTER, NUM_COLUMNS, PHASE_MIN, PHASE_MIN_SOURCE, PHASE_NEW,
                    PHASE_VALIANT)
-from .table import CongestionTable, MergeRecord
+from .table import CongestionTable, merge_record
 
 LFSR_SEED = 0xACE1
 LFSR_TAPS = 0xB400
@@ -153,9 +153,7 @@ class Tile:
         self.table = CongestionTable(config.sizes, config.router, fade_interval, glv)
 
     def ingress_record(self, head):
-        if head.src_group != self.config.group:
-            return None
-        return MergeRecord(head.src_router, tuple(head.levels))
+        return merge_record(head, self.config.group, self.config.router, self.config.sizes.routers)
 
     def accept_head(self, head, shared=None, glv=None):
         self.table.cycle(ingress=self.ingress_record(head), shared=shared, glv=glv)

@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 from .flit import LINKS_PER_ROUTER, NUM_COLUMNS, NUM_TILES, Head
 from .route import GLOBAL, LOCAL, TERMINAL, Lfsr, PortConfig, route_head
-from .table import CongestionTable, MergeRecord
+from .table import CongestionTable, merge_record
 
 PORTS = NUM_TILES * NUM_COLUMNS
 
@@ -104,9 +104,9 @@ class System:
                 self.glv[key] = tuple(self.glv_source(group, router))
         return self.glv[key]
 
-    def table(self, group, router):
-        # one table per router, as if every tile had heard every record
-        key = (group, router)
+    def table(self, group, router, row):
+        # one table per row, as if every tile of the row had heard every record of the row
+        key = (group, router, row)
         if key not in self.tables:
             self.tables[key] = CongestionTable(self.sizes, router, self.fade_interval, self.levels_of(group, router))
         return self.tables[key]
@@ -143,12 +143,16 @@ class System:
         hops = []
         while len(hops) < limit:
             config = self.config(group, router)
-            table = self.table(group, router)
-            record = MergeRecord(head.src_router, head.levels) if head.src_group == group else None
-            table.cycle(ingress=record, glv=self.levels_of(group, router))
+            glv = self.levels_of(group, router)
+            record = merge_record(head, group, router, self.sizes.routers)
+            table = self.table(group, router, in_port // NUM_COLUMNS)
+            table.cycle(ingress=record, glv=glv)
             decision = route_head(head, config, table.levels, self.lfsr(group, router, in_port).draw)
             head = decision.apply(head)
             hops.append(Hop(group, router, in_port, decision, head))
+
+            # the egress offers the same levels to the row it leaves from
+            self.table(group, router, decision.row).cycle(shared=record, glv=glv)
             far = self.far_end(group, router, decision.port)
             if far is None:
                 return hops

@@ -8,6 +8,16 @@ class MergeRecord(NamedTuple):
     levels: tuple
 
 
+def merge_record(head, group, router, routers):
+    # A head from another router of the group carries that router's levels, both
+    # at the ingress and, until the egress overwrites them, at spine_in.
+    if head is None or head.src_group != group:
+        return None
+    if head.src_router == router or head.src_router >= routers:
+        return None
+    return MergeRecord(head.src_router, tuple(head.levels))
+
+
 def fade_step(level):
     if level < 3:
         return level + 1
@@ -103,3 +113,53 @@ class RowMerge:
         for tile, record in new_offers.items():
             self.offers[tile] = record
         return shared, taken
+
+
+class RowTables:
+    # Cycle 0 is the cycle in which a head is at port_in or spine_in. An ingress
+    # record is written in its own tile's table at the end of cycle 2 and offered
+    # from cycle 3, a spine record is offered from cycle 2.
+
+    def __init__(self, sizes, group, router, fade_interval=0, glv=None, tiles=NUM_TILES):
+        self.group = group
+        self.router = router
+        self.routers = sizes.routers
+        self.tables = [CongestionTable(sizes, router, fade_interval, glv) for _ in range(tiles)]
+        self.merge = RowMerge(tiles)
+        self.now = 0
+        self.pending = {}
+        self.dropped = []
+
+    def schedule(self, cycle, kind, tile, record):
+        self.pending.setdefault(cycle, []).append((kind, tile, record))
+
+    def cycle(self, ingress=None, spine=None, glv=None):
+        # ingress and spine map a tile to the head at its port_in or spine_in pins
+        for tile, head in (ingress or {}).items():
+            record = merge_record(head, self.group, self.router, self.routers)
+            if record is not None:
+                self.schedule(self.now + 2, "write", tile, record)
+                self.schedule(self.now + 3, "ingress", tile, record)
+        for tile, head in (spine or {}).items():
+            record = merge_record(head, self.group, self.router, self.routers)
+            if record is not None:
+                self.schedule(self.now + 2, "spine", tile, record)
+
+        due = self.pending.pop(self.now, [])
+        writes = {tile: record for kind, tile, record in due if kind == "write"}
+        offers = {tile: record for kind, tile, record in due if kind == "ingress"}
+
+        # an ingress record offered in the same cycle keeps the tile's one offer
+        for kind, tile, record in due:
+            if kind != "spine":
+                continue
+            if tile in offers:
+                self.dropped.append((self.now, tile, record))
+            else:
+                offers[tile] = record
+
+        shared, _ = self.merge.cycle(offers)
+        for tile, table in enumerate(self.tables):
+            table.cycle(ingress=writes.get(tile), shared=shared, glv=glv)
+        self.now += 1
+        return shared

@@ -10,7 +10,10 @@ const
   MAX_RESETS: 1;
 
   -- false only in the run that reproduces a credit lost across reset release
-  HOLD_CREDITS: true;
+  READY_RULE: true;
+
+  -- false only in the run in which a credit reaches its sender ahead of the receiver's ready
+  CREDIT_AFTER_READY: true;
 
 type
   vc_t: 0..NUM_VCS-1;
@@ -38,6 +41,15 @@ var
   partner_reset: boolean;
   row_reset: boolean;
   column_reset: boolean;
+
+  -- CONTROL.ENABLE
+  row_enable: boolean;
+
+  -- ready bits of the other end, each registered at this end
+  row_sees_partner: boolean;
+  partner_sees_row: boolean;
+  column_sees_row: boolean;
+  row_sees_column: boolean;
 
   -- link partner, sender on port_in
   partner_credits: array[vc_t] of count_t;
@@ -75,6 +87,11 @@ begin
   partner_reset := true;
   row_reset := true;
   column_reset := true;
+  row_enable := false;
+  row_sees_partner := false;
+  partner_sees_row := false;
+  column_sees_row := false;
+  row_sees_column := false;
 
   for v: vc_t do
     partner_credits[v] := 0;
@@ -149,10 +166,50 @@ begin
   column_reset := false;
 end;
 
+-- ready bits
+-- A ready output rises with its end leaving reset, and the register of it at the other end is
+-- held in reset with that end, so each copy rises once both ends are out of reset.
+rule "row registers port_in_tx_ready"
+  READY_RULE & !partner_reset & !row_reset & !row_sees_partner
+==>
+begin
+  row_sees_partner := true;
+end;
+
+rule "partner registers port_in_rx_ready"
+  READY_RULE & !partner_reset & !row_reset & !partner_sees_row
+==>
+begin
+  partner_sees_row := true;
+end;
+
+rule "column registers spine_out_tx_ready"
+  READY_RULE & !row_reset & !column_reset & !column_sees_row
+==>
+begin
+  column_sees_row := true;
+end;
+
+rule "row registers spine_out_rx_ready"
+  READY_RULE & !row_reset & !column_reset & !row_sees_column
+==>
+begin
+  row_sees_column := true;
+end;
+
+-- software sets CONTROL.ENABLE once the configuration is written
+rule "enable set"
+  !row_reset & !row_enable
+==>
+begin
+  row_enable := true;
+end;
+
 -- link partner
 ruleset v: vc_t; o: out_vc_t; single: boolean do
   rule "partner sends head"
-    !partner_reset & !link_valid & !partner_open[v] & partner_credits[v] > 0
+    !partner_reset & (!READY_RULE | partner_sees_row)
+    & !link_valid & !partner_open[v] & partner_credits[v] > 0
   ==>
   begin
     link_valid := true;
@@ -172,7 +229,8 @@ end;
 
 ruleset v: vc_t do
   rule "partner sends tail"
-    !partner_reset & !link_valid & partner_open[v] & partner_credits[v] > 0
+    !partner_reset & (!READY_RULE | partner_sees_row)
+    & !link_valid & partner_open[v] & partner_credits[v] > 0
   ==>
   begin
     link_valid := true;
@@ -187,13 +245,16 @@ ruleset v: vc_t do
     undefine partner_out_vc[v];
   end;
 
+  -- A sender in reset, or one that has not yet registered the receiver's ready, ignores the
+  -- credit bus. A credit that gets there that early is lost.
   rule "partner takes credit"
-    link_credit[v]
+    link_credit[v] & (!CREDIT_AFTER_READY | !READY_RULE | partner_sees_row)
   ==>
   begin
-    assert "credit returned to a sender in reset" !partner_reset;
-    assert "sender credit count above depth" partner_credits[v] < DEPTH;
-    partner_credits[v] := partner_credits[v] + 1;
+    if !partner_reset & (!READY_RULE | partner_sees_row) then
+      assert "sender credit count above depth" partner_credits[v] < DEPTH;
+      partner_credits[v] := partner_credits[v] + 1;
+    end;
     link_credit[v] := false;
   end;
 end;
@@ -223,8 +284,8 @@ end;
 
 ruleset v: vc_t do
   rule "ingress returns credit"
-    !row_reset & ingress_owed[v] > 0 & !link_credit[v]
-    & (!HOLD_CREDITS | !partner_reset)
+    !row_reset & row_enable & ingress_owed[v] > 0 & !link_credit[v]
+    & (!READY_RULE | row_sees_partner)
   ==>
   begin
     ingress_owed[v] := ingress_owed[v] - 1;
@@ -275,12 +336,13 @@ end;
 
 ruleset o: out_vc_t do
   rule "allocator takes spine credit"
-    spine_credit[o]
+    spine_credit[o] & (!CREDIT_AFTER_READY | !READY_RULE | row_sees_column)
   ==>
   begin
-    assert "credit returned to a sender in reset" !row_reset;
-    assert "spine credit count above depth" spine_credits[o] < SPINE_DEPTH;
-    spine_credits[o] := spine_credits[o] + 1;
+    if !row_reset & (!READY_RULE | row_sees_column) then
+      assert "spine credit count above depth" spine_credits[o] < SPINE_DEPTH;
+      spine_credits[o] := spine_credits[o] + 1;
+    end;
     spine_credit[o] := false;
   end;
 end;
@@ -317,7 +379,7 @@ end;
 ruleset o: out_vc_t do
   rule "column returns credit"
     !column_reset & column_owed[o] > 0 & !spine_credit[o]
-    & (!HOLD_CREDITS | !row_reset)
+    & (!READY_RULE | column_sees_row)
   ==>
   begin
     column_owed[o] := column_owed[o] - 1;
@@ -328,14 +390,16 @@ end;
 -- credits
 ruleset v: vc_t do
   invariant "port link credits conserved"
-    partner_credits[v] + link_count(v) + ingress[v].count + ingress_owed[v]
-    + (link_credit[v] ? 1 : 0) = DEPTH;
+    (!partner_reset & !row_reset)
+    -> partner_credits[v] + link_count(v) + ingress[v].count + ingress_owed[v]
+       + (link_credit[v] ? 1 : 0) = DEPTH;
 end;
 
 ruleset o: out_vc_t do
   invariant "spine credits conserved"
-    spine_credits[o] + spine_count(o) + column_owed[o]
-    + (spine_credit[o] ? 1 : 0) = SPINE_DEPTH;
+    (!row_reset & !column_reset)
+    -> spine_credits[o] + spine_count(o) + column_owed[o]
+       + (spine_credit[o] ? 1 : 0) = SPINE_DEPTH;
 end;
 
 -- ownership
@@ -368,6 +432,17 @@ cover "ingress buffer full"
 
 cover "one end out of reset while the other is in reset"
   partner_reset != row_reset | row_reset != column_reset;
+
+cover "reset credits wait for the sender's ready"
+  !row_reset & !row_sees_partner & row_enable
+  & (exists v: vc_t do ingress_owed[v] = DEPTH end);
+
+cover "credits wait for the receiver's ready"
+  !row_reset & !column_reset & !row_sees_column & column_sees_row
+  & (exists o: out_vc_t do spine_credit[o] end);
+
+cover "reset credits wait for CONTROL.ENABLE"
+  !row_reset & !row_enable & row_sees_partner;
 
 -- progress
 liveness "every buffered flit can leave"

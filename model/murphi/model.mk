@@ -6,9 +6,9 @@ MODEL_TIMEOUT ?= 300
 MODEL_SRC := model/murphi
 MODEL_BUILD := build/model
 
-.PHONY: model model-credit model-request model-release model-stale-request model-back-to-back
+.PHONY: model model-credit model-request model-release model-credit-ahead model-stale-request model-back-to-back
 
-model: model-credit model-request model-release model-stale-request model-back-to-back
+model: model-credit model-request model-release model-credit-ahead model-stale-request model-back-to-back
 
 # a copy of a model with constants changed, given as NAME=value
 define model_variant
@@ -18,7 +18,10 @@ define model_variant
 endef
 
 $(MODEL_BUILD)/credit_release.m: $(MODEL_SRC)/credit_protocol.m
-	$(call model_variant,$<,HOLD_CREDITS=false)
+	$(call model_variant,$<,READY_RULE=false)
+
+$(MODEL_BUILD)/credit_ahead.m: $(MODEL_SRC)/credit_protocol.m
+	$(call model_variant,$<,CREDIT_AFTER_READY=false)
 
 $(MODEL_BUILD)/stale_request.m: $(MODEL_SRC)/request_pipeline.m
 	$(call model_variant,$<,GRANT_WINDOW=0)
@@ -65,9 +68,12 @@ model-request: $(MODEL_BUILD)/request_pipeline.bin | model-credit
 	$(call model_pass,request_pipeline)
 
 model-release: $(MODEL_BUILD)/credit_release.bin | model-request
-	$(call model_fail,credit_release,credit returned to a sender in reset)
+	$(call model_fail,credit_release,credits conserved)
 
-model-stale-request: $(MODEL_BUILD)/stale_request.bin | model-release
+model-credit-ahead: $(MODEL_BUILD)/credit_ahead.bin | model-release
+	$(call model_fail,credit_ahead,credits conserved)
+
+model-stale-request: $(MODEL_BUILD)/stale_request.bin | model-credit-ahead
 	$(call model_fail,stale_request,flit granted that is not buffered)
 
 model-back-to-back: $(MODEL_BUILD)/back_to_back.bin | model-stale-request

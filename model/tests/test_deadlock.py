@@ -1,4 +1,5 @@
 from model.flit import Sizes
+from model.route import GLOBAL, TERMINAL
 from model.system import System, column_layout, mixed_columns, packed_layout
 
 from .conftest import exploration
@@ -49,3 +50,56 @@ def test_mixed_columns_close_a_cycle():
     assert mixed_columns(system.ports(0))
     cycle = find_cycle(exploration(96, packed_layout).edges)
     assert cycle is not None
+
+
+def test_spine_buffer_is_a_channel(explored):
+    # every hop waits on the spine buffer of its entry row, column and output VC,
+    # which is shared by the links of that column in all rows
+    spine_nodes = {node for edge in explored.edges for node in edge if node[0] == "row"}
+    assert spine_nodes
+    reached_rows = {}
+    for source, target in explored.edges:
+        assert (source[0] == "row") != (target[0] == "row"), (source, target)
+        if source[0] == "row":
+            _, router, row, column, vc = source
+            assert target[0] == "link" and target[2] % 8 == column and target[3] == vc
+            reached_rows.setdefault(source, set()).add(target[2] // 8)
+    assert max(len(rows) for rows in reached_rows.values()) > 1
+
+
+def spine_kinds(system, edges):
+    kinds = {}
+    for source, target in edges:
+        if source[0] == "row":
+            kinds.setdefault(source, set()).add(system.kind(target[1], target[2]))
+    return kinds
+
+
+def test_mixed_column_cycle_runs_through_a_shared_spine_buffer():
+    # which cycle is found depends on the order of a set, but every one needs a
+    # spine buffer that feeds ports of two kinds
+    system = System(Sizes(96), layout=packed_layout)
+    edges = exploration(96, packed_layout).edges
+    cycle = find_cycle(edges)
+    kinds = spine_kinds(system, edges)
+    shared = [node for node in cycle if node[0] == "row" and len(kinds[node]) > 1]
+    assert shared
+
+
+def global_beside_terminals(sizes, router):
+    # global link 0 in a terminal column, and a terminal port in its place
+    local_port, global_port, terminals = column_layout(sizes, router)
+    moved = next(port for port in terminals if port % 8 == 4)
+    terminals = tuple(global_port[0] if port == moved else port for port in terminals)
+    return local_port, (moved,) + global_port[1:], terminals
+
+
+def test_terminal_beside_a_global_port_closes_a_cycle():
+    # a head ejected on output VC 0 shares the spine buffer with first global hops
+    system = System(Sizes(96), layout=global_beside_terminals)
+    assert mixed_columns(system.ports(0)) == [0, 4]
+    edges = exploration(96, global_beside_terminals).edges
+    cycle = find_cycle(edges)
+    assert cycle is not None
+    kinds = spine_kinds(system, edges)
+    assert any(kinds[node] == {GLOBAL, TERMINAL} for node in cycle if node[0] == "row")

@@ -106,7 +106,7 @@ def test_routes_are_symmetric_under_group_rotation(sizes, shift):
     base = System(sizes, glv=lambda group, router: levels[group][router])
     moved = System(sizes, glv=lambda group, router: levels[(group - shift) % sizes.groups][router])
     valiant = 0
-    for _ in range(200):
+    for _ in range(400):
         router = generator.randrange(sizes.routers)
         in_port = generator.choice(base.terminal_ports(router))
         dst_group = generator.randrange(sizes.groups)

@@ -1,9 +1,11 @@
 import pytest
 
+import random
+
 from model.flit import Head
 from model.route import PortConfig, Tile
 from model.system import column_layout
-from model.table import CongestionTable, MergeRecord, RowMerge, fade_step
+from model.table import CongestionTable, MergeRecord, RowMerge, RowTables, fade_step, merge_record
 
 
 def row_of(level):
@@ -143,3 +145,116 @@ def test_row_merge_round_robin_and_replacement():
     shared, taken = merge.cycle({})
     assert (shared, taken) == (newer, None)
     assert merge.cycle({}) == (None, None)
+
+
+def head_from(router, level, group=0):
+    return Head(5, 0, 40, src_router=router, src_group=group, levels=row_of(level))
+
+
+def cycles_until_heard(row, router, level, ingress=None, spine=None, limit=20):
+    # the last cycle at whose end some table of the row still lacks the record
+    heard = [None] * len(row.tables)
+    for cycle in range(limit):
+        row.cycle(ingress=ingress if cycle == 0 else None, spine=spine if cycle == 0 else None)
+        for tile, table in enumerate(row.tables):
+            if heard[tile] is None and table.row(router) == row_of(level):
+                heard[tile] = cycle
+    return heard
+
+
+def test_merge_record_only_for_other_routers_of_the_group(sizes):
+    assert merge_record(head_from(2, 7), 0, 1, sizes.routers) == MergeRecord(2, row_of(7))
+    assert merge_record(head_from(1, 7), 0, 1, sizes.routers) is None
+    assert merge_record(head_from(2, 7, group=9), 0, 1, sizes.routers) is None
+    assert merge_record(head_from(sizes.routers, 7), 0, 1, sizes.routers) is None
+
+
+def test_ingress_record_timing(sizes):
+    row = RowTables(sizes, 0, 0)
+    heard = cycles_until_heard(row, 1, 7, ingress={3: head_from(1, 7)})
+    assert heard == [5, 5, 5, 2, 5, 5, 5, 5]
+
+
+def test_spine_record_timing(sizes):
+    # offered in cycle 2, on merge_in in cycle 3, written at the end of cycle 4
+    row = RowTables(sizes, 0, 0)
+    heard = cycles_until_heard(row, 2, 6, spine={6: head_from(2, 6)})
+    assert heard == [4] * 8
+
+
+def test_spine_record_needs_a_router_of_the_group(sizes):
+    row = RowTables(sizes, 0, 0)
+    for spine in ({0: head_from(0, 6)}, {1: head_from(2, 6, group=9)}):
+        assert cycles_until_heard(row, 2, 6, spine=spine) == [None] * 8
+        assert cycles_until_heard(row, 0, 6, spine=spine) == [None] * 8
+
+
+def test_ingress_record_wins_the_tiles_offer(sizes):
+    # both offered by tile 2 in cycle 3, so the spine record is dropped
+    row = RowTables(sizes, 0, 0)
+    row.cycle(ingress={2: head_from(1, 7)})
+    row.cycle(spine={2: head_from(4, 0)})
+    for _ in range(20):
+        row.cycle()
+    assert all(table.row(1) == row_of(7) for table in row.tables)
+    assert all(table.row(4) == row_of(3) for table in row.tables)
+    assert row.dropped == [(3, 2, MergeRecord(4, row_of(0)))]
+
+
+def test_offers_one_cycle_apart_both_arrive(sizes):
+    row = RowTables(sizes, 0, 0)
+    row.cycle(ingress={2: head_from(1, 7)})
+    row.cycle()
+    row.cycle(spine={2: head_from(4, 0)})
+    for _ in range(20):
+        row.cycle()
+    assert all(table.row(1) == row_of(7) and table.row(4) == row_of(0) for table in row.tables)
+    assert row.dropped == []
+
+
+def test_eight_offers_in_one_cycle(sizes):
+    # the pointer takes one a cycle, so the last is written seven cycles after the first
+    row = RowTables(sizes, 0, 0)
+    spine = {tile: head_from(1 + tile % (sizes.routers - 1), tile % 8) for tile in range(8)}
+    row.cycle(spine=spine)
+    written = [row.cycle() for _ in range(12)]
+    assert written[:3] == [None] * 3
+    assert [record.levels[0] for record in written[3:11]] == list(range(8))
+    assert written[11] is None
+
+
+def test_every_offered_record_is_written_within_twelve_cycles(sizes):
+    # records carry a serial number in their levels, so each can be traced
+    generator = random.Random(7)
+    row = RowTables(sizes, 0, 0)
+    offered = {}
+    lost = set()
+    written = {}
+    serial = 0
+    for cycle in range(3000):
+        ingress, spine = {}, {}
+        for tile in range(8):
+            if generator.random() < 0.12:
+                serial += 1
+                kind = ingress if generator.random() < 0.5 else spine
+                levels = tuple((serial >> (3 * link)) & 7 for link in range(16))
+                kind[tile] = Head(5, 0, 40, src_router=1 + serial % (sizes.routers - 1), src_group=0,
+                                  levels=levels)
+                offered[levels] = (cycle + (3 if kind is ingress else 2), tile)
+        dropped = len(row.dropped)
+        shared = row.cycle(ingress=ingress, spine=spine)
+        lost.update(record.levels for _, _, record in row.dropped[dropped:])
+        if shared is not None:
+            written[shared.levels] = cycle
+    delays = [written[levels] - offered[levels][0] for levels in written]
+    assert max(delays) <= 12 and min(delays) == 2
+    assert lost
+
+    # a record is never written only when a newer one of its tile replaced it
+    offers_by_tile = {}
+    for levels, (cycle, tile) in offered.items():
+        offers_by_tile.setdefault(tile, []).append((cycle, levels))
+    for levels, (cycle, tile) in offered.items():
+        if levels in written or levels in lost or cycle >= 2990:
+            continue
+        assert any(cycle < later <= cycle + 12 for later, _ in offers_by_tile[tile])
