@@ -8,16 +8,20 @@ set core [at_mean_arrival core_clk]
 set axi [at_mean_arrival axi_clk]
 
 # port links, south
-set link_in [get_ports {port_in_valid* port_in_flit* port_in_side* port_out_credit*}]
-set link_out [get_ports {port_in_credit* port_out_valid* port_out_flit* port_out_side*}]
+set link_in [get_ports {port_in_valid* port_in_flit* port_in_side* port_in_tx_ready* port_out_credit*
+  port_out_rx_ready*}]
+set link_out [get_ports {port_in_credit* port_in_rx_ready* port_out_valid* port_out_flit* port_out_side*
+  port_out_tx_ready*}]
 set_input_delay {*}$core -max 425 $link_in
 set_input_delay {*}$core -min 0 $link_in
 set_output_delay {*}$core -max 425 $link_out
 set_output_delay {*}$core -min 0 $link_out
 
 # column spine, north
-set spine_in [get_ports {spine_in_valid* spine_in_flit* spine_in_side* spine_out_credit*}]
-set spine_out [get_ports {spine_in_credit* spine_out_valid* spine_out_flit* spine_out_side* spine_out_row*}]
+set spine_in [get_ports {spine_in_valid* spine_in_flit* spine_in_side* spine_in_tx_ready* spine_out_credit*
+  spine_out_rx_ready*}]
+set spine_out [get_ports {spine_in_credit* spine_in_rx_ready* spine_out_valid* spine_out_flit* spine_out_side*
+  spine_out_row* spine_out_tx_ready*}]
 set_input_delay {*}$core -max 520 $spine_in
 set_input_delay {*}$core -min 0 $spine_in
 set_output_delay {*}$core -max 520 $spine_out

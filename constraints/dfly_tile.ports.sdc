@@ -14,8 +14,10 @@ set core [at_mean_arrival core_clk]
 # port link
 # The row allows 425 ps outside its south pins. The row's port buffer in the 6 um band and about 10 um of wire
 # add 35 ps, so 460 ps.
-set link_in [get_ports {port_in_valid port_in_flit* port_in_side* port_out_credit*}]
-set link_out [get_ports {port_in_credit* port_out_valid port_out_flit* port_out_side*}]
+set link_in [get_ports {port_in_valid port_in_flit* port_in_side* port_in_tx_ready port_out_credit*
+  port_out_rx_ready}]
+set link_out [get_ports {port_in_credit* port_in_rx_ready port_out_valid port_out_flit* port_out_side*
+  port_out_tx_ready}]
 set_input_delay {*}$core -max 460 $link_in
 set_input_delay {*}$core -min 0 $link_in
 set_output_delay {*}$core -max 460 $link_out
@@ -24,16 +26,17 @@ set_output_delay {*}$core -min 0 $link_out
 # column spine into the egress
 # The row allows 520 ps outside its north pins. From the north edge across the strip to the tile is about 75 um
 # with one buffer, 70 ps, so 590 ps.
-set spine_in [get_ports {spine_in_valid spine_in_flit* spine_in_side*}]
-set spine_out [get_ports {spine_in_credit*}]
+set spine_in [get_ports {spine_in_valid spine_in_flit* spine_in_side* spine_in_tx_ready}]
+set spine_out [get_ports {spine_in_credit* spine_in_rx_ready}]
 set_input_delay {*}$core -max 590 $spine_in
 set_input_delay {*}$core -min 0 $spine_in
 set_output_delay {*}$core -max 590 $spine_out
 set_output_delay {*}$core -min 0 $spine_out
 
 # level vector, configuration, events and reset
-# These meet registers at the west end of the strip (level vector, register file, reset entry). Tile 7 is about
-# 760 um away, 494 ps of wire. Inputs add clock-to-output, 545 ps, and outputs add setup, 510 ps.
+# Outputs meet registers at the west end of the strip, 760 um and 494 ps of wire from tile 7, and add setup, 510 ps.
+# Inputs come from the strip's copy registers for each half of the row and from the column's reset register, within
+# about 350 um. They keep the bound of a west-end register with clock-to-output, 545 ps, which leaves the row spare.
 # tile_index is tied in the row top and is bounded alike.
 set west_in [get_ports {glv_in* cfg_* core_rst_n tile_index*}]
 set west_out [get_ports {glv_out* evt_*}]

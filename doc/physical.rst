@@ -565,7 +565,7 @@ The distances come from the floorplan above. The farthest tile pin of the west g
      - 600 each way
      - 315 in ``func``
 
-The tile registers ``merge_in_*`` at its pins. It compares ``glv_in`` and ``cfg_*`` with its registered copies and clocks those registers only on a change, so the compare lies between pin and register. The 178-bit compare of ``cfg_*`` does not fit behind 760 um of wire, so the configuration passes a register in the strip above each tile. The extra stage is allowed because a configuration change has four cycles to take effect. ``tile_index`` is tied in the row top and carries no path. Of the paths between two registers of the row, the lane leaves the least spare (206 ps), as expected of a wire that runs the length of the row. Sign-off timing of each level measures every budget, and ``scripts/flat_timing.tcl`` the paths across the boundary.
+The tile registers ``merge_in_*`` at its pins. It compares ``glv_in`` and ``cfg_*`` with its registered copies and clocks those registers only on a change, so the compare lies between pin and register. Neither compare fits behind 760 um of wire, so the level vector and the configuration leave the west end through a relay register above tile 3 and reach the tiles from a copy register above tile 1, for tiles 0 to 3, or above tile 5, for tiles 4 to 7. No wire on the way is longer than about 350 um, half the row. With the relay and the copy, a configuration write reaches the tiles five cycles after it is accepted, within the eight cycles that the specification allows, and a change of ``glv_in`` is in the own row of every table four cycles after it reaches the pins (specification, sections Registers and Egress). ``tile_index`` is tied in the row top and carries no path. Of the paths between two registers of the row, the lane leaves the least spare (206 ps), as expected of a wire that runs the length of the row. Sign-off timing of each level measures every budget, and ``scripts/flat_timing.tcl`` the paths across the boundary.
 
 Request and allocation (R4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

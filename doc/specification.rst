@@ -266,7 +266,9 @@ The budget is 12 cycles from ``port_in`` to ``spine_out``, and the pipeline take
 Allocation and crossbar
 -----------------------
 
-The allocator is separable and input first. In each cycle every tile picks one input VC among its eligible VCs, and every column then picks one tile among the tiles whose picked VC targets it. Both arbiters grant the least recently granted contender, the lower index first after reset, and a tile's VC arbiter moves only when the tile is granted. An input VC is eligible when its considered request entry exists, the output VC of that entry in its column is free or already owned by this input VC, and the allocator holds a spine credit for that column and output VC. A tile whose picked VC loses at its column gets no grant in that cycle. A granted head claims the output VC for its input VC, a granted tail releases it (a single-flit packet does both), and every grant consumes one spine credit. The allocator keeps 8 x 4 spine credit counters of 6 bits, zero after reset, raised by ``spine_out_credit`` (registered beside the column) and lowered by grants. A credit at the pins in cycle X can be used by the allocation in cycle X + 2. The column spine holds at most 63 credits per VC for a row. It returns credits only while the column's ``spine_out_tx_ready`` is high, and the allocator holds a column's counters at zero while its ``spine_out_rx_ready`` is low. Contending tiles on one column are served in round-robin order, so the order among them is free but every contender is served within eight grants of that column.
+The allocator is separable and input first. In each cycle every tile picks one input VC among its eligible VCs, and every column then picks one tile among the tiles whose picked VC targets it. Both arbiters grant the least recently granted contender, the lower index first after reset, and a tile's VC arbiter moves only when the tile is granted. An input VC is eligible when its considered request entry exists, the output VC of that entry in its column is free or already owned by this input VC, and the allocator holds a spine credit for that column and output VC. A tile whose picked VC loses at its column gets no grant in that cycle. A granted head claims the output VC for its input VC, a granted tail releases it (a single-flit packet does both), and every grant consumes one spine credit. The allocator keeps 8 x 4 spine credit counters, zero after reset, raised by ``spine_out_credit`` (registered beside the column) and lowered by grants. A credit at the pins in cycle X can be used by the allocation in cycle X + 2. The column spine holds at most 63 credits per VC for a row. It returns credits only while the column's ``spine_out_tx_ready`` is high, and the allocator holds a column's counters at zero while its ``spine_out_rx_ready`` is low. Contending tiles on one column are served in round-robin order, so the order among them is free but every contender is served within eight grants of that column.
+
+The allocator applies the grants of a cycle to its credit counters, output VC states and arbiter orders at the end of the next cycle, and corrects the eligibility of that next cycle with the registered grants, so that allocation sees the same state as if the grants were applied at once. This keeps the loop from the state registers through both arbiters within one cycle. An output VC's owner is not stored: a body or tail flit always targets the output VC that its own packet's head claimed, so it needs only a credit, and a head needs a credit and a free output VC.
 
 Each tile drives its lane (``xb_*``) along the row. At each column, a multiplexer selected by the grant delayed to the lane's cycle feeds the ``spine_out`` register, which also takes the output row from ``xb_row``.
 
@@ -278,7 +280,7 @@ The egress registers the spine flit, overwrites ``levels``, ``src_router`` and `
 Merge sharing
 -------------
 
-A tile that writes an ingress record also offers it on ``merge_out_*``, from the head's cycle 3. The egress offers a second kind of record: a head at ``spine_in`` whose ``src_group`` is the own group and whose ``src_router`` is another router of the group still carries that router's ``levels``, written by the egress where the head last left a router. Such a spine record is offered from the second cycle after the head is at ``spine_in``, before the egress overwrites the fields. The tile holds one offered record. A newer record of either kind replaces one that has not been taken, and when both kinds are offered in one cycle the ingress record is kept and the spine record is dropped. The row takes one offered record per cycle with a pointer that rotates over the tiles from tile 0 after reset, and in the next cycle raises ``merge_out_ack`` at that tile and broadcasts the record on ``merge_in_*`` to all eight tiles. An acknowledge in cycle t takes the record that the tile offered in cycle t - 1, and the row skips that tile in cycle t. The pointer visits every offering tile within eight cycles, so a record offered in cycle t is written in every table by cycle t + 12 unless a newer record of the same tile replaces it first.
+A tile that writes an ingress record also offers it on ``merge_out_*``, from the head's cycle 3. The egress offers a second kind of record: a head at ``spine_in`` whose ``src_group`` is the own group and whose ``src_router`` is another router of the group still carries that router's ``levels``, written by the egress where the head last left a router. Such a spine record is offered from the second cycle after the head is at ``spine_in``, before the egress overwrites the fields. The tile holds one offered record. A newer record of either kind replaces one that has not been taken, and when both kinds are offered in one cycle the ingress record is kept and the spine record is dropped. In every cycle the row chooses the tile whose record it takes in the next cycle: the first tile, in rotating order from the tile after the last one chosen (tile 0 after reset), that offers a record and is neither the tile taken in this cycle nor the tile acknowledged in this cycle. Choosing a cycle ahead keeps the tiles' ``merge_out_*`` wires out of the selection logic. In the next cycle the row takes the record that tile then offers, and in the cycle after it raises ``merge_out_ack`` at that tile and broadcasts the record on ``merge_in_*`` to all eight tiles. An acknowledge in cycle t takes the record that the tile offered in cycle t - 1. A record first offered in cycle t is taken by cycle t + 9 and written in every table by the end of cycle t + 11, unless a newer record of the same tile replaces it first. A record that is replaced one cycle after it is first offered is therefore never taken, and a tile that offers a new record in every cycle is served every third cycle.
 
 With spine records, every table hears of a router of the group whenever heads from it arrive at this row or leave through it, in whichever row the local link to that router ends. The router therefore needs only one local link to each other router, and the rows share them (integration notes, section Routing configuration). A router whose heads never pass a row is heard only through that row's fade, which takes its entries to mid-scale.
 

@@ -92,22 +92,29 @@ class RowMerge:
         self.offers = [None] * self.tiles
         self.pointer = 0
         self.broadcast = None
+        self.chosen = None
+        self.acknowledged = None
 
     def cycle(self, new_offers):
         shared = self.broadcast
 
-        # round-robin take, broadcast in the next cycle
-        taken = None
-        for step in range(self.tiles):
-            tile = (self.pointer + step) % self.tiles
-            if self.offers[tile] is not None:
-                taken = tile
-                break
+        # the tile chosen in the cycle before is taken now and broadcast in the next cycle
+        taken = self.chosen
         self.broadcast = None
-        if taken is not None:
+        if taken is not None and self.offers[taken] is not None:
             self.broadcast = self.offers[taken]
             self.offers[taken] = None
-            self.pointer = (taken + 1) % self.tiles
+
+        # the next take is chosen a cycle ahead, round-robin, passing over the
+        # tile taken now and the tile acknowledged now
+        self.chosen = None
+        for step in range(self.tiles):
+            tile = (self.pointer + step) % self.tiles
+            if self.offers[tile] is not None and tile != taken and tile != self.acknowledged:
+                self.chosen = tile
+                self.pointer = (tile + 1) % self.tiles
+                break
+        self.acknowledged = taken
 
         # a newer record replaces one not yet taken
         for tile, record in new_offers.items():

@@ -15,18 +15,24 @@ module dfly_tile
   input  logic [FLIT_W-1:0]                   port_in_flit,
   input  logic [SIDE_W-1:0]                   port_in_side,
   output logic [NUM_VCS-1:0]                  port_in_credit,
+  input  logic                                port_in_tx_ready,
+  output logic                                port_in_rx_ready,
 
   // port link, egress
   output logic                                port_out_valid,
   output logic [FLIT_W-1:0]                   port_out_flit,
   output logic [SIDE_W-1:0]                   port_out_side,
   input  logic [NUM_VCS-1:0]                  port_out_credit,
+  output logic                                port_out_tx_ready,
+  input  logic                                port_out_rx_ready,
 
   // column spine into the egress
   input  logic                                spine_in_valid,
   input  logic [FLIT_W-1:0]                   spine_in_flit,
   input  logic [SIDE_W-1:0]                   spine_in_side,
   output logic [NUM_VCS-1:0]                  spine_in_credit,
+  input  logic                                spine_in_tx_ready,
+  output logic                                spine_in_rx_ready,
 
   // level vector
   input  logic [LEVELS_W-1:0]                 glv_in,
@@ -58,6 +64,7 @@ module dfly_tile
   input  logic [ROUTER_W-1:0]                 cfg_router,
   input  logic [5:0]                          cfg_bias,
   input  logic [15:0]                         cfg_fade_interval,
+  input  logic                                cfg_enable,
   input  logic [(TABLE_ENTRIES/LINKS_PER_ROUTER)*PORT_W-1:0] cfg_local_port,
   input  logic [LINKS_PER_ROUTER*PORT_W-1:0]  cfg_global_port,
 
@@ -71,7 +78,7 @@ module dfly_tile
 );
 
   localparam int ROUTERS = TABLE_ENTRIES / LINKS_PER_ROUTER;
-  localparam int CONFIG_W = GROUP_W + ROUTER_W + 6 + 16 + ROUTERS * PORT_W + LINKS_PER_ROUTER * PORT_W;
+  localparam int CONFIG_W = GROUP_W + ROUTER_W + 6 + 16 + 1 + ROUTERS * PORT_W + LINKS_PER_ROUTER * PORT_W;
 
   logic tile_reset_n;
   logic config_reset_n;
@@ -84,6 +91,7 @@ module dfly_tile
   logic [ROUTER_W-1:0] own_router;
   logic [5:0] bias;
   logic [15:0] fade_interval;
+  logic enable;
   logic [ROUTERS*PORT_W-1:0] local_port;
   logic [LINKS_PER_ROUTER*PORT_W-1:0] global_port;
 
@@ -99,8 +107,28 @@ module dfly_tile
   end
 
   // configuration, loaded only when a pin differs from its register
-  assign config_pins = {cfg_group, cfg_router, cfg_bias, cfg_fade_interval, cfg_local_port, cfg_global_port};
-  assign config_changed = config_pins != config_q;
+  //
+  // The comparison is split over two cycles, the differing bytes registered
+  // first, because the pins arrive late in the cycle. The pins are static,
+  // so this only delays a change by one cycle, and the register loads once
+  // more with the same value.
+  localparam int CONFIG_BYTES = (CONFIG_W + 7) / 8;
+
+  logic [CONFIG_BYTES*8-1:0] config_pins_padded;
+  logic [CONFIG_BYTES*8-1:0] config_q_padded;
+  logic [CONFIG_BYTES-1:0]   byte_differs_q;
+
+  assign config_pins = {cfg_group, cfg_router, cfg_bias, cfg_fade_interval, cfg_enable, cfg_local_port, cfg_global_port};
+  assign config_pins_padded = (CONFIG_BYTES*8)'(config_pins);
+  assign config_q_padded = (CONFIG_BYTES*8)'(config_q);
+
+  always_ff @(posedge core_clk) begin
+    for (int index = 0; index < CONFIG_BYTES; index++) begin
+      byte_differs_q[index] <= config_pins_padded[index*8 +: 8] != config_q_padded[index*8 +: 8];
+    end
+  end
+
+  assign config_changed = |byte_differs_q;
 
   clock_gate u_config_gate (
     .clk         (core_clk),
@@ -117,7 +145,7 @@ module dfly_tile
     config_updated_q <= config_changed;
   end
 
-  assign {own_group, own_router, bias, fade_interval, local_port, global_port} = config_q;
+  assign {own_group, own_router, bias, fade_interval, enable, local_port, global_port} = config_q;
 
   // ingress
   logic arrival_valid;
@@ -133,10 +161,13 @@ module dfly_tile
     .clk              (core_clk),
     .tile_reset_n     (tile_reset_n),
     .scan_en          (scan_en),
+    .enable           (enable),
     .port_in_valid    (port_in_valid),
     .port_in_flit     (port_in_flit),
     .port_in_side     (port_in_side),
     .port_in_credit   (port_in_credit),
+    .port_in_tx_ready (port_in_tx_ready),
+    .port_in_rx_ready (port_in_rx_ready),
     .departure        (departure),
     .arrival_valid    (arrival_valid),
     .arrival_flit     (arrival_flit),
@@ -150,6 +181,8 @@ module dfly_tile
   );
 
   // header merge and congestion table
+  logic spine_head;
+  logic [FLIT_W-1:0] spine_flit;
   logic [LEVELS_W-1:0] own_levels;
   logic [ROUTERS-1:0] ingress_write;
   logic [ROUTERS-1:0] shared_write;
@@ -174,6 +207,10 @@ module dfly_tile
     .arrival_source_group  (arrival_flit[HF_SRC_GROUP_LO +: GROUP_W]),
     .arrival_source_router (arrival_flit[HF_SRC_ROUTER_LO +: ROUTER_W]),
     .accepted_levels       (accepted_flit[HF_LEVELS_LO +: LEVELS_W]),
+    .spine_head            (spine_head),
+    .spine_source_group    (spine_flit[HF_SRC_GROUP_LO +: GROUP_W]),
+    .spine_source_router   (spine_flit[HF_SRC_ROUTER_LO +: ROUTER_W]),
+    .spine_levels          (spine_flit[HF_LEVELS_LO +: LEVELS_W]),
     .merge_out_valid       (merge_out_valid),
     .merge_out_router      (merge_out_router),
     .merge_out_levels      (merge_out_levels),
@@ -276,22 +313,29 @@ module dfly_tile
 
   // egress
   tile_egress u_egress (
-    .clk             (core_clk),
-    .tile_reset_n    (tile_reset_n),
-    .scan_en         (scan_en),
-    .own_group       (own_group),
-    .own_router      (own_router),
-    .own_levels      (own_levels),
-    .spine_in_valid  (spine_in_valid),
-    .spine_in_flit   (spine_in_flit),
-    .spine_in_side   (spine_in_side),
-    .spine_in_credit (spine_in_credit),
-    .port_out_valid  (port_out_valid),
-    .port_out_flit   (port_out_flit),
-    .port_out_side   (port_out_side),
-    .port_out_credit (port_out_credit),
-    .glv_out         (glv_out),
-    .evt_out_flit    (evt_out_flit)
+    .clk               (core_clk),
+    .tile_reset_n      (tile_reset_n),
+    .scan_en           (scan_en),
+    .enable            (enable),
+    .own_group         (own_group),
+    .own_router        (own_router),
+    .own_levels        (own_levels),
+    .spine_in_valid    (spine_in_valid),
+    .spine_in_flit     (spine_in_flit),
+    .spine_in_side     (spine_in_side),
+    .spine_in_credit   (spine_in_credit),
+    .spine_in_tx_ready (spine_in_tx_ready),
+    .spine_in_rx_ready (spine_in_rx_ready),
+    .port_out_valid    (port_out_valid),
+    .port_out_flit     (port_out_flit),
+    .port_out_side     (port_out_side),
+    .port_out_credit   (port_out_credit),
+    .port_out_tx_ready (port_out_tx_ready),
+    .port_out_rx_ready (port_out_rx_ready),
+    .spine_head        (spine_head),
+    .spine_flit        (spine_flit),
+    .glv_out           (glv_out),
+    .evt_out_flit      (evt_out_flit)
   );
 
 endmodule

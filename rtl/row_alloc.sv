@@ -8,6 +8,7 @@ module row_alloc
   input  logic [NUM_TILES-1:0][NUM_VCS*REQ_COUNT_W-1:0]           req_count,
   input  logic [NUM_TILES-1:0][NUM_VCS*REQ_DEPTH*REQ_ENTRY_W-1:0] req_entry,
   input  logic [NUM_COLS-1:0][NUM_VCS-1:0]                        spine_credit,
+  input  logic [NUM_COLS-1:0]                                     spine_rx_ready,
 
   output logic [NUM_TILES-1:0]                                    gnt_valid,
   output logic [NUM_TILES-1:0][1:0]                               gnt_vc,
@@ -15,15 +16,14 @@ module row_alloc
 );
 
   localparam int CREDIT_W = 6;
-  localparam int OUTPUTS = NUM_COLS * NUM_VCS;
+  localparam int LAG_W = CREDIT_W + 1;
   localparam int VC_PAIRS = NUM_VCS * (NUM_VCS - 1) / 2;
   localparam int TILE_PAIRS = NUM_TILES * (NUM_TILES - 1) / 2;
 
-  // request entry {head, tail, column, out_vc}, the output VC index in bits 4:0
+  // request entry {head, tail, column, out_vc}
   localparam int ENTRY_HEAD = 6;
   localparam int ENTRY_TAIL = 5;
   localparam int ENTRY_COLUMN = 2;
-  localparam int ENTRY_OUTPUT_W = 5;
 
   // bit of a triangular priority matrix, first < second
   function automatic int pair_index(int first, int second, int size);
@@ -44,17 +44,24 @@ module row_alloc
 
   assign reset = !rst_stage4_n;
 
-  // grant history and state
-  logic [NUM_TILES-1:0][NUM_VCS-1:0]               granted;
+  // Output state is kept one cycle late. The last cycle's grants are
+  // registered and applied on top of the lagged state in this cycle, so the
+  // state update is off the allocation loop.
+  logic [NUM_TILES-1:0][NUM_VCS-1:0]               picked_last;
   logic [NUM_TILES-1:0][NUM_VCS-1:0]               granted_last;
   logic [NUM_TILES-1:0][NUM_VCS-1:0]               granted_before;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0][CREDIT_W-1:0]  credit_count;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0]                credit_ready;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0]                busy;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0][NUM_TILES-1:0] owner_tile;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0][NUM_VCS-1:0]   owner_vc;
-  logic [NUM_TILES-1:0][VC_PAIRS-1:0]              vc_order;
-  logic [NUM_COLS-1:0][TILE_PAIRS-1:0]             tile_order;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0][LAG_W-1:0]     credit_lag;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0]                credit_one;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0]                credit_two;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0]                busy_lag;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0]                consume_last;
+  logic [NUM_COLS-1:0]                             head_last;
+  logic [NUM_COLS-1:0]                             tail_last;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0]                claim_last;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0]                vacate_last;
+  logic [NUM_COLS-1:0]                             rx_ready_last;
+  logic [NUM_TILES-1:0][VC_PAIRS-1:0]              vc_order_lag;
+  logic [NUM_COLS-1:0][TILE_PAIRS-1:0]             tile_order_lag;
 
   // clock gates
   logic input_clk;
@@ -81,100 +88,144 @@ module row_alloc
   // A request reflects the grants made up to four cycles before it is
   // allocated. The grants of two and three cycles before are known here, so
   // the two entries after them are taken now, and allocation chooses between
-  // them by the grant of the cycle before.
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0][REQ_ENTRY_W-1:0] candidate;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0][REQ_ENTRY_W-1:0] candidate_q;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]                  candidate_valid;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]                  candidate_valid_q;
-  logic [NUM_TILES-1:0]                                    tile_load;
+  // them by the grant of the cycle before. Entries are stored decoded, and
+  // all zero when they do not exist.
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0][NUM_COLS-1:0] column_hot;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0][NUM_COLS-1:0] column_hot_q;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0][NUM_VCS-1:0]  out_vc_hot;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0][NUM_VCS-1:0]  out_vc_hot_q;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               head;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               head_q;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               tail;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               tail_q;
+  logic [NUM_TILES-1:0]                                 tile_load;
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_input
     for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc
       logic [REQ_COUNT_W-1:0] count;
       logic [1:0]             skip;
-      logic [1:0]             skip_next;
 
       assign count = req_count[tile][vc*REQ_COUNT_W +: REQ_COUNT_W];
       assign skip = 2'(granted_last[tile][vc]) + 2'(granted_before[tile][vc]);
-      assign skip_next = skip + 2'd1;
 
-      assign candidate[tile][vc][0] = req_entry[tile][(vc*REQ_DEPTH + int'(skip))*REQ_ENTRY_W +: REQ_ENTRY_W];
-      assign candidate[tile][vc][1] = req_entry[tile][(vc*REQ_DEPTH + int'(skip_next))*REQ_ENTRY_W +: REQ_ENTRY_W];
-      assign candidate_valid[tile][vc][0] = count > REQ_COUNT_W'(skip);
-      assign candidate_valid[tile][vc][1] = count > REQ_COUNT_W'(skip_next);
+      for (genvar index = 0; index < 2; index++) begin : gen_candidate
+        logic [1:0]             position;
+        logic [REQ_ENTRY_W-1:0] entry;
+        logic                   exists;
+
+        assign position = skip + 2'(index);
+        assign entry = req_entry[tile][(vc*REQ_DEPTH + int'(position))*REQ_ENTRY_W +: REQ_ENTRY_W];
+        assign exists = count > REQ_COUNT_W'(skip) + REQ_COUNT_W'(index);
+
+        for (genvar column = 0; column < NUM_COLS; column++) begin : gen_column
+          assign column_hot[tile][vc][index][column] = exists && entry[ENTRY_COLUMN +: 3] == 3'(column);
+        end
+
+        for (genvar out_vc = 0; out_vc < NUM_VCS; out_vc++) begin : gen_out_vc
+          assign out_vc_hot[tile][vc][index][out_vc] = exists && entry[1:0] == 2'(out_vc);
+        end
+
+        assign head[tile][vc][index] = exists && entry[ENTRY_HEAD];
+        assign tail[tile][vc][index] = exists && entry[ENTRY_TAIL];
+      end
     end
 
-    assign tile_load[tile] = (|req_count[tile]) || (|candidate_valid_q[tile]);
+    assign tile_load[tile] = (|req_count[tile]) || (|column_hot_q[tile]);
 
     always_ff @(posedge input_clk) begin
       if (reset) begin
-        candidate_valid_q[tile] <= '0;
+        column_hot_q[tile] <= '0;
       end else if (tile_load[tile]) begin
-        candidate_valid_q[tile] <= candidate_valid[tile];
+        column_hot_q[tile] <= column_hot[tile];
       end
 
       if (tile_load[tile]) begin
-        candidate_q[tile] <= candidate[tile];
+        out_vc_hot_q[tile] <= out_vc_hot[tile];
+        head_q[tile] <= head[tile];
+        tail_q[tile] <= tail[tile];
       end
     end
   end
 
   assign input_enable = reset || (|tile_load);
 
-  // output VCs open to each input VC, indexed by column and out_vc
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][OUTPUTS-1:0] available;
+  // grants of the last cycle
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_granted_last
+    assign granted_last[tile] = gnt_valid[tile] ? picked_last[tile] : '0;
+  end
 
-  for (genvar column = 0; column < NUM_COLS; column++) begin : gen_available
-    for (genvar out_vc = 0; out_vc < NUM_VCS; out_vc++) begin : gen_out_vc
-      for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_tile
-        for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc
-          assign available[tile][vc][column*NUM_VCS + out_vc] = credit_ready[column][out_vc]
-            && (!busy[column][out_vc] || (owner_tile[column][out_vc][tile] && owner_vc[column][out_vc][vc]));
-        end
+  for (genvar column = 0; column < NUM_COLS; column++) begin : gen_claim_last
+    assign claim_last[column] = head_last[column] ? consume_last[column] : '0;
+    assign vacate_last[column] = tail_last[column] ? consume_last[column] : '0;
+  end
+
+  // Output VCs open in this cycle. A body or tail flit always targets an
+  // output VC that its own input VC owns, and a head never targets one that
+  // its input VC still owns, so a body or tail needs only a credit and a
+  // head needs a credit and a free output VC.
+  logic [NUM_COLS-1:0][NUM_VCS-1:0] credit_ready;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0] busy;
+  logic [NUM_COLS-1:0][NUM_VCS-1:0] open_head;
+
+  assign credit_ready = credit_two | (credit_one & ~consume_last);
+  assign busy = ~vacate_last & (claim_last | busy_lag);
+  assign open_head = credit_ready & ~busy;
+
+  // considered entry of each input VC, chosen by the grant of the last cycle
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][NUM_COLS-1:0] considered_column;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0][NUM_VCS-1:0]  considered_out_vc;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0]               considered_head;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0]               considered_tail;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0]               eligible;
+
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_eligible
+    for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc
+      logic [NUM_COLS-1:0] column_open;
+
+      assign considered_column[tile][vc] = column_hot_q[tile][vc][granted_last[tile][vc]];
+      assign considered_out_vc[tile][vc] = out_vc_hot_q[tile][vc][granted_last[tile][vc]];
+      assign considered_head[tile][vc] = head_q[tile][vc][granted_last[tile][vc]];
+      assign considered_tail[tile][vc] = tail_q[tile][vc][granted_last[tile][vc]];
+
+      for (genvar column = 0; column < NUM_COLS; column++) begin : gen_column
+        assign column_open[column] = |(considered_out_vc[tile][vc]
+          & (considered_head[tile][vc] ? open_head[column] : credit_ready[column]));
+      end
+
+      assign eligible[tile][vc] = |(considered_column[tile][vc] & column_open);
+    end
+  end
+
+  // The arbiters' order registers also lag by one cycle. The grants of the
+  // last cycle are applied to them here.
+  logic [NUM_TILES-1:0][VC_PAIRS-1:0]  vc_order;
+  logic [NUM_COLS-1:0][TILE_PAIRS-1:0] tile_order;
+
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_vc_order
+    for (genvar first = 0; first < NUM_VCS; first++) begin : gen_first
+      for (genvar second = first + 1; second < NUM_VCS; second++) begin : gen_second
+        assign vc_order[tile][pair_index(first, second, NUM_VCS)] = !granted_last[tile][first]
+          && (granted_last[tile][second] || vc_order_lag[tile][pair_index(first, second, NUM_VCS)]);
       end
     end
   end
 
-  // Eligibility of both candidates. The grant of the last cycle picks
-  // between them only at the end, because it comes from the longest path of
-  // that cycle.
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][REQ_ENTRY_W-1:0] considered;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0]                  eligible;
-  logic [NUM_TILES-1:0][NUM_COLS-1:0][NUM_VCS-1:0]    vc_targets_column;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0][NUM_VCS-1:0]     out_vc_hot;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0]                  considered_head;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0]                  considered_tail;
-
-  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_eligible
-    for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc
-      logic [1:0] candidate_eligible;
-
-      for (genvar index = 0; index < 2; index++) begin : gen_candidate
-        assign candidate_eligible[index] = candidate_valid_q[tile][vc][index]
-          && available[tile][vc][candidate_q[tile][vc][index][ENTRY_OUTPUT_W-1:0]];
-      end
-
-      assign eligible[tile][vc] = candidate_eligible[granted_last[tile][vc]];
-      assign considered[tile][vc] = candidate_q[tile][vc][granted_last[tile][vc]];
-      assign considered_head[tile][vc] = considered[tile][vc][ENTRY_HEAD];
-      assign considered_tail[tile][vc] = considered[tile][vc][ENTRY_TAIL];
-
-      for (genvar column = 0; column < NUM_COLS; column++) begin : gen_column
-        assign vc_targets_column[tile][column][vc] = considered[tile][vc][ENTRY_COLUMN +: 3] == 3'(column);
-      end
-
-      for (genvar out_vc = 0; out_vc < NUM_VCS; out_vc++) begin : gen_out_vc
-        assign out_vc_hot[tile][vc][out_vc] = considered[tile][vc][1:0] == 2'(out_vc);
+  for (genvar column = 0; column < NUM_COLS; column++) begin : gen_tile_order
+    for (genvar first = 0; first < NUM_TILES; first++) begin : gen_first
+      for (genvar second = first + 1; second < NUM_TILES; second++) begin : gen_second
+        assign tile_order[column][pair_index(first, second, NUM_TILES)] = !column_grant[column][first]
+          && (column_grant[column][second] || tile_order_lag[column][pair_index(first, second, NUM_TILES)]);
       end
     end
   end
 
   // input arbitration, least recently granted VC per tile
-  logic [NUM_TILES-1:0][NUM_VCS-1:0] vc_pick;
-  logic [NUM_TILES-1:0][1:0]         vc_pick_index;
-  logic [NUM_TILES-1:0][NUM_VCS-1:0] pick_out_vc;
-  logic [NUM_TILES-1:0]              pick_head;
-  logic [NUM_TILES-1:0]              pick_tail;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0]  vc_pick;
+  logic [NUM_TILES-1:0][1:0]          vc_pick_index;
+  logic [NUM_TILES-1:0][NUM_VCS-1:0]  pick_out_vc;
+  logic [NUM_TILES-1:0]               pick_head;
+  logic [NUM_TILES-1:0]               pick_tail;
+  logic [NUM_COLS-1:0][NUM_TILES-1:0] column_request;
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_vc_arbiter
     for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc
@@ -199,19 +250,27 @@ module row_alloc
       for (int vc = 0; vc < NUM_VCS; vc++) begin
         if (vc_pick[tile][vc]) begin
           vc_pick_index[tile] |= 2'(vc);
-          pick_out_vc[tile] |= out_vc_hot[tile][vc];
+          pick_out_vc[tile] |= considered_out_vc[tile][vc];
         end
       end
     end
 
     assign pick_head[tile] = |(vc_pick[tile] & considered_head[tile]);
     assign pick_tail[tile] = |(vc_pick[tile] & considered_tail[tile]);
+
+    for (genvar column = 0; column < NUM_COLS; column++) begin : gen_column
+      logic [NUM_VCS-1:0] targets;
+
+      for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc_target
+        assign targets[vc] = considered_column[tile][vc][column];
+      end
+
+      assign column_request[column][tile] = |(vc_pick[tile] & targets);
+    end
   end
 
   // output arbitration, least recently granted tile per column
-  logic [NUM_COLS-1:0][NUM_TILES-1:0] column_request;
   logic [NUM_COLS-1:0][NUM_TILES-1:0] column_win;
-  logic [NUM_TILES-1:0][NUM_COLS-1:0] tile_win;
   logic [NUM_TILES-1:0]               tile_granted;
 
   for (genvar column = 0; column < NUM_COLS; column++) begin : gen_column_arbiter
@@ -228,124 +287,118 @@ module row_alloc
         end
       end
 
-      assign column_request[column][tile] = |(vc_pick[tile] & vc_targets_column[tile][column]);
       assign column_win[column][tile] = column_request[column][tile] && !(|(ahead & column_request[column]));
-      assign tile_win[tile][column] = column_win[column][tile];
     end
   end
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_granted
-    assign tile_granted[tile] = |tile_win[tile];
-    assign granted[tile] = tile_granted[tile] ? vc_pick[tile] : '0;
+    logic [NUM_COLS-1:0] wins;
+
+    for (genvar column = 0; column < NUM_COLS; column++) begin : gen_column
+      assign wins[column] = column_win[column][tile];
+    end
+
+    assign tile_granted[tile] = |wins;
   end
 
-  // effect of each column's grant on its output VCs
-  logic [NUM_COLS-1:0][NUM_VCS-1:0] winner_vc;
+  // Each column's grant takes a credit of the winner's output VC. Claim and
+  // vacate follow from it and the winner's head and tail in the next cycle,
+  // which keeps the column result's load small.
   logic [NUM_COLS-1:0][NUM_VCS-1:0] consume;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0] claim;
-  logic [NUM_COLS-1:0][NUM_VCS-1:0] vacate;
+  logic [NUM_COLS-1:0]              winner_head;
+  logic [NUM_COLS-1:0]              winner_tail;
 
   for (genvar column = 0; column < NUM_COLS; column++) begin : gen_winner
     always_comb begin
-      winner_vc[column] = '0;
       consume[column] = '0;
-      claim[column] = '0;
-      vacate[column] = '0;
+      winner_head[column] = 1'b0;
+      winner_tail[column] = 1'b0;
       for (int tile = 0; tile < NUM_TILES; tile++) begin
         if (column_win[column][tile]) begin
-          winner_vc[column] |= vc_pick[tile];
           consume[column] |= pick_out_vc[tile];
-          claim[column] |= pick_head[tile] ? pick_out_vc[tile] : '0;
-          vacate[column] |= pick_tail[tile] ? pick_out_vc[tile] : '0;
+          winner_head[column] |= pick_head[tile];
+          winner_tail[column] |= pick_tail[tile];
         end
       end
     end
   end
 
-  assign state_enable = reset || (|candidate_valid_q) || (|granted_last) || (|granted_before) || (|spine_credit);
+  assign state_enable = reset || (|column_hot_q) || (|granted_last) || (|granted_before) || (|spine_credit)
+    || (|(spine_rx_ready ^ rx_ready_last));
 
   // grants and history
   always_ff @(posedge state_clk) begin
     if (reset) begin
-      granted_last <= '0;
       granted_before <= '0;
       gnt_valid <= '0;
       column_grant <= '0;
+      consume_last <= '0;
     end else begin
-      granted_last <= granted;
       granted_before <= granted_last;
       gnt_valid <= tile_granted;
       column_grant <= column_win;
+      consume_last <= consume;
     end
   end
 
-  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_grant
-    always_ff @(posedge state_clk) begin
-      if (tile_granted[tile]) begin
-        gnt_vc[tile] <= vc_pick_index[tile];
-      end
-    end
+  always_ff @(posedge state_clk) begin
+    picked_last <= vc_pick;
+    head_last <= winner_head;
+    tail_last <= winner_tail;
+  end
+
+  // The tile reads gnt_vc only with gnt_valid, so the picked VC is loaded
+  // whether or not its column grants it, which keeps the column result off
+  // this register.
+  always_ff @(posedge state_clk) begin
+    gnt_vc <= vc_pick_index;
   end
 
   // arbitration order, lower index first after reset
-  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_vc_order
-    for (genvar first = 0; first < NUM_VCS; first++) begin : gen_first
-      for (genvar second = first + 1; second < NUM_VCS; second++) begin : gen_second
-        always_ff @(posedge state_clk) begin
-          if (reset) begin
-            vc_order[tile][pair_index(first, second, NUM_VCS)] <= 1'b1;
-          end else if (granted[tile][first]) begin
-            vc_order[tile][pair_index(first, second, NUM_VCS)] <= 1'b0;
-          end else if (granted[tile][second]) begin
-            vc_order[tile][pair_index(first, second, NUM_VCS)] <= 1'b1;
-          end
-        end
-      end
+  always_ff @(posedge state_clk) begin
+    if (reset) begin
+      vc_order_lag <= '1;
+      tile_order_lag <= '1;
+    end else begin
+      vc_order_lag <= vc_order;
+      tile_order_lag <= tile_order;
     end
   end
 
-  for (genvar column = 0; column < NUM_COLS; column++) begin : gen_tile_order
-    for (genvar first = 0; first < NUM_TILES; first++) begin : gen_first
-      for (genvar second = first + 1; second < NUM_TILES; second++) begin : gen_second
-        always_ff @(posedge state_clk) begin
-          if (reset) begin
-            tile_order[column][pair_index(first, second, NUM_TILES)] <= 1'b1;
-          end else if (column_win[column][first]) begin
-            tile_order[column][pair_index(first, second, NUM_TILES)] <= 1'b0;
-          end else if (column_win[column][second]) begin
-            tile_order[column][pair_index(first, second, NUM_TILES)] <= 1'b1;
-          end
-        end
-      end
-    end
+  // Spine credits, held at zero while the column's receiver is not ready.
+  // The lagged count still includes the credit of the last cycle's grant, so
+  // it needs a seventh bit when the spine has returned all 63. A grant made
+  // in the cycle that cleared the count takes nothing from it.
+  always_ff @(posedge state_clk) begin
+    rx_ready_last <= spine_rx_ready;
   end
 
-  // spine credits and output VC owners
-  for (genvar column = 0; column < NUM_COLS; column++) begin : gen_output
+  for (genvar column = 0; column < NUM_COLS; column++) begin : gen_credit
     for (genvar vc = 0; vc < NUM_VCS; vc++) begin : gen_vc
+      logic [LAG_W-1:0] credit_kept;
+
+      assign credit_kept = credit_lag[column][vc] - LAG_W'(consume_last[column][vc] && rx_ready_last[column]);
+
       always_ff @(posedge state_clk) begin
-        if (reset) begin
-          credit_count[column][vc] <= '0;
-          credit_ready[column][vc] <= 1'b0;
-        end else if (spine_credit[column][vc] && !consume[column][vc]) begin
-          credit_count[column][vc] <= credit_count[column][vc] + 1'b1;
-          credit_ready[column][vc] <= 1'b1;
-        end else if (consume[column][vc] && !spine_credit[column][vc]) begin
-          credit_count[column][vc] <= credit_count[column][vc] - 1'b1;
-          credit_ready[column][vc] <= |credit_count[column][vc][CREDIT_W-1:1];
-        end
-
-        if (reset) begin
-          busy[column][vc] <= 1'b0;
-        end else if (claim[column][vc] || vacate[column][vc]) begin
-          busy[column][vc] <= !vacate[column][vc];
-        end
-
-        if (claim[column][vc]) begin
-          owner_tile[column][vc] <= column_win[column];
-          owner_vc[column][vc] <= winner_vc[column];
+        if (reset || !spine_rx_ready[column]) begin
+          credit_lag[column][vc] <= '0;
+          credit_one[column][vc] <= 1'b0;
+          credit_two[column][vc] <= 1'b0;
+        end else begin
+          credit_lag[column][vc] <= credit_kept + LAG_W'(spine_credit[column][vc]);
+          credit_one[column][vc] <= spine_credit[column][vc] || credit_kept != '0;
+          credit_two[column][vc] <= spine_credit[column][vc] ? credit_kept != '0 : credit_kept > LAG_W'(1);
         end
       end
+    end
+  end
+
+  // output VC owners
+  always_ff @(posedge state_clk) begin
+    if (reset) begin
+      busy_lag <= '0;
+    end else begin
+      busy_lag <= busy;
     end
   end
 

@@ -199,6 +199,8 @@ module row_axi
   end
 
   // responses
+  // request_rdata is the unregistered second half of the register file's read
+  // multiplexer, so s_axi_rdata ends a core_clk path of one core cycle.
   always_ff @(posedge axi_gated_clk) begin
     if (reset) begin
       s_axi_bvalid <= 1'b0;

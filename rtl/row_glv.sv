@@ -6,6 +6,7 @@ module row_glv
 
   input  logic [LEVELS_W-1:0]                glv_in,
   output logic [LEVELS_W-1:0]                tile_glv_in,
+  output logic                               tile_glv_moved,
 
   input  logic [NUM_TILES-1:0][LEVEL_W-1:0]  tile_glv_out,
   output logic [NUM_TILES-1:0][LEVEL_W-1:0]  glv_out
@@ -25,22 +26,23 @@ module row_glv
 
   assign reset = !rst_stage4_n;
 
-  // Both directions take two registers, one at the west edge and one that
-  // the placer puts midway, because tile 7 is about 750 um from the pins.
-  logic [LEVELS_W-1:0]               level_in;
-  logic [NUM_TILES-1:0][LEVEL_W-1:0] level_out;
+  // The level vector is registered at the west pins and continues to the
+  // tiles through the strip registers in the row top. tile_glv_moved marks
+  // the cycle after a change, so those registers load only then. The pin
+  // register follows glv_in also during a reset, while the strip registers
+  // load in every reset cycle, so the tiles leave reset with the router's
+  // levels rather than zeros.
+  always_ff @(posedge clk) begin
+    tile_glv_in <= glv_in;
+    tile_glv_moved <= glv_in != tile_glv_in;
+  end
 
+  // tile levels, registered above each tile and again at the pins
   always_ff @(posedge clk) begin
     if (reset) begin
-      level_in <= '0;
-      tile_glv_in <= '0;
-      level_out <= '0;
       glv_out <= '0;
     end else begin
-      level_in <= glv_in;
-      tile_glv_in <= level_in;
-      level_out <= tile_glv_out;
-      glv_out <= level_out;
+      glv_out <= tile_glv_out;
     end
   end
 

@@ -32,13 +32,16 @@ module row_merge
   // clock gate
   logic                 merge_clk;
   logic                 merge_enable;
-  logic [NUM_TILES-1:0] offer;
+  logic [NUM_TILES-1:0] select;
+  logic [NUM_TILES-1:0] select_next;
   logic [NUM_TILES-1:0] take;
   logic [2:0]           next_tile;
+  logic [2:0]           start;
+  logic [NUM_TILES-1:0] candidate;
   logic [ROUTER_W-1:0]  take_router;
   logic [LEVELS_W-1:0]  take_levels;
 
-  assign merge_enable = reset || (|merge_out_valid) || (|merge_out_ack) || merge_in_valid;
+  assign merge_enable = reset || (|merge_out_valid) || (|merge_out_ack) || merge_in_valid || (|select);
 
   clock_gate u_gate (
     .clk         (clk),
@@ -47,33 +50,40 @@ module row_merge
     .gated_clk   (merge_clk)
   );
 
-  // A tile still shows the taken record while its acknowledgement is at its
-  // pin, so it is passed over in that cycle to avoid taking the record twice.
-  assign offer = merge_out_valid & ~merge_out_ack;
+  // The tile to take in each cycle is chosen a cycle ahead, from the offers
+  // of the cycle before, so the records from the far tiles pass only the
+  // selection multiplexer. An offer stays until it is taken, so a tile that
+  // offers now still offers in the next cycle. A tile taken now, or
+  // acknowledged now, still shows the taken record and is passed over.
+  assign take = select & merge_out_valid;
+  assign candidate = merge_out_valid & ~merge_out_ack & ~select;
 
-  // round-robin from next_tile
+  // round-robin from the tile after the last one chosen
   always_comb begin
-    logic found;
-
-    found = 1'b0;
-    take = '0;
-    for (int step = 0; step < NUM_TILES; step++) begin
-      logic [2:0] tile;
-
-      tile = next_tile + 3'(step);
-      if (!found && offer[tile]) begin
-        take[tile] = 1'b1;
-        found = 1'b1;
+    start = next_tile;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      if (select[tile]) begin
+        start = 3'(tile + 1);
       end
     end
+  end
+
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_select
+    logic [NUM_TILES-1:0] ahead;
+
+    for (genvar other = 0; other < NUM_TILES; other++) begin : gen_other
+      assign ahead[other] = 3'(other - start) < 3'(tile - start);
+    end
+
+    assign select_next[tile] = candidate[tile] && !(|(ahead & candidate));
   end
 
   always_comb begin
     take_router = '0;
     take_levels = '0;
     for (int tile = 0; tile < NUM_TILES; tile++) begin
-      take_router |= {ROUTER_W{take[tile]}} & merge_out_router[tile];
-      take_levels |= {LEVELS_W{take[tile]}} & merge_out_levels[tile];
+      take_router |= {ROUTER_W{select[tile]}} & merge_out_router[tile];
+      take_levels |= {LEVELS_W{select[tile]}} & merge_out_levels[tile];
     end
   end
 
@@ -81,21 +91,19 @@ module row_merge
     if (reset) begin
       merge_out_ack <= '0;
       merge_in_valid <= 1'b0;
+      select <= '0;
       next_tile <= '0;
     end else begin
       merge_out_ack <= take;
       merge_in_valid <= |take;
-      for (int tile = 0; tile < NUM_TILES; tile++) begin
-        if (take[tile]) begin
-          next_tile <= 3'(tile + 1);
-        end
-      end
+      select <= select_next;
+      next_tile <= start;
     end
   end
 
   // shared record
   always_ff @(posedge merge_clk) begin
-    if (|take) begin
+    if (|select) begin
       merge_in_router <= take_router;
       merge_in_levels <= take_levels;
     end

@@ -25,7 +25,9 @@ module row_regs
   output logic [5:0]                                   cfg_bias,
   output logic [15:0]                                  cfg_fade_interval,
   output logic [(TABLE_ENTRIES/LINKS_PER_ROUTER)*PORT_W-1:0] cfg_local_port,
-  output logic [LINKS_PER_ROUTER*PORT_W-1:0]           cfg_global_port
+  output logic [LINKS_PER_ROUTER*PORT_W-1:0]           cfg_global_port,
+  output logic                                         cfg_enable,
+  output logic                                         cfg_moved
 );
 
   localparam int ROUTERS = TABLE_ENTRIES / LINKS_PER_ROUTER;
@@ -82,6 +84,7 @@ module row_regs
   logic       hit_bias;
   logic       hit_fade;
   logic       hit_scratch;
+  logic       hit_control;
   logic       hit_local;
   logic       hit_global;
   logic       hit_count;
@@ -103,10 +106,12 @@ module row_regs
   assign hit_bias = word == 10'h003;
   assign hit_fade = word == 10'h004;
   assign hit_scratch = word == 10'h005;
+  assign hit_control = word == 10'h006;
   assign hit_local = (word[9:4] == 6'h01) && (32'(port_index) < ROUTERS);
   assign hit_global = word[9:4] == 6'h02;
   assign hit_count = (word[9:6] == 4'h1) && (32'(count_event) < EVENTS);
-  assign mapped = hit_id || hit_params || hit_router || hit_bias || hit_fade || hit_scratch || hit_local || hit_global || hit_count;
+  assign mapped = hit_id || hit_params || hit_router || hit_bias || hit_fade || hit_scratch || hit_control || hit_local ||
+    hit_global || hit_count;
 
   // registers
   logic [GROUP_W-1:0]                        router_group;
@@ -114,17 +119,19 @@ module row_regs
   logic [5:0]                                bias;
   logic [15:0]                               fade_interval;
   logic [31:0]                               scratch;
+  logic                                      control_enable;
   logic [ROUTERS-1:0][PORT_W-1:0]            local_port;
   logic [LINKS_PER_ROUTER-1:0][PORT_W-1:0]   global_port;
   logic [COUNTERS-1:0][31:0]                 count;
   logic [COUNTERS-1:0]                       event_pulse;
-  logic                                      copy_pending;
+  logic                                      config_moved;
 
   // write stage
   logic                                      apply_router;
   logic                                      apply_bias;
   logic                                      apply_fade;
   logic                                      apply_scratch;
+  logic                                      apply_control;
   logic [ROUTERS-1:0]                        apply_local;
   logic [LINKS_PER_ROUTER-1:0]               apply_global;
   logic [COUNTERS-1:0]                       apply_count;
@@ -137,8 +144,8 @@ module row_regs
   logic count_clk;
   logic count_enable;
 
-  assign access_enable = reset || request_valid || request_ack || copy_pending || (|apply_local) || (|apply_global) ||
-    apply_router || apply_bias || apply_fade || apply_scratch;
+  assign access_enable = reset || request_valid || request_ack || config_moved || (|apply_local) || (|apply_global) ||
+    apply_router || apply_bias || apply_fade || apply_scratch || apply_control;
   assign count_enable = reset || (write && hit_count) || (|apply_count) || (|event_pulse);
 
   clock_gate u_gate_access (
@@ -155,25 +162,63 @@ module row_regs
     .gated_clk   (count_clk)
   );
 
-  // read data, one source at most
-  logic [31:0] read_value;
+  // read data
+  //
+  // The read multiplexer is split over the two core_clk cycles of the
+  // axi_clk cycle in which the read runs. The first half registers the
+  // configuration value and, per event, the counter of the addressed tile.
+  // The second half drives request_rdata without a register, and the AXI
+  // slave registers it at the next axi_clk edge together with request_ack.
+  // A read therefore returns the values of the cycle in which it runs.
+  logic                          read;
+  logic [31:0]                   config_value;
+  logic [EVENTS-1:0][31:0]       tile_count;
+  logic [31:0]                   read_config;
+  logic [EVENTS-1:0][31:0]       read_count;
+  logic [EVENTS-1:0]             read_event;
+
+  assign read = execute && !request_write;
 
   always_comb begin
-    read_value = '0;
-    read_value |= hit_id ? ID_VALUE : '0;
-    read_value |= hit_params ? PARAMS_VALUE : '0;
-    read_value |= hit_router ? {20'd0, router_id, router_group} : '0;
-    read_value |= hit_bias ? {26'd0, bias} : '0;
-    read_value |= hit_fade ? {16'd0, fade_interval} : '0;
-    read_value |= hit_scratch ? scratch : '0;
+    config_value = '0;
+    config_value |= hit_id ? ID_VALUE : '0;
+    config_value |= hit_params ? PARAMS_VALUE : '0;
+    config_value |= hit_router ? {20'd0, router_id, router_group} : '0;
+    config_value |= hit_bias ? {26'd0, bias} : '0;
+    config_value |= hit_fade ? {16'd0, fade_interval} : '0;
+    config_value |= hit_scratch ? scratch : '0;
+    config_value |= hit_control ? {31'd0, control_enable} : '0;
     for (int router = 0; router < ROUTERS; router++) begin
-      read_value |= (hit_local && port_index == 4'(router)) ? {26'd0, local_port[router]} : '0;
+      config_value |= (hit_local && port_index == 4'(router)) ? {26'd0, local_port[router]} : '0;
     end
     for (int link = 0; link < LINKS_PER_ROUTER; link++) begin
-      read_value |= (hit_global && port_index == 4'(link)) ? {26'd0, global_port[link]} : '0;
+      config_value |= (hit_global && port_index == 4'(link)) ? {26'd0, global_port[link]} : '0;
     end
-    for (int counter = 0; counter < COUNTERS; counter++) begin
-      read_value |= (hit_count && count_index == 6'(counter)) ? count[counter] : '0;
+  end
+
+  always_comb begin
+    for (int event_index = 0; event_index < EVENTS; event_index++) begin
+      tile_count[event_index] = '0;
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        tile_count[event_index] |= (count_tile == 3'(tile)) ? count[tile*EVENTS + event_index] : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
+    if (read) begin
+      read_config <= config_value;
+      read_count <= tile_count;
+      for (int event_index = 0; event_index < EVENTS; event_index++) begin
+        read_event[event_index] <= hit_count && count_event == 3'(event_index);
+      end
+    end
+  end
+
+  always_comb begin
+    request_rdata = read_config;
+    for (int event_index = 0; event_index < EVENTS; event_index++) begin
+      request_rdata |= read_event[event_index] ? read_count[event_index] : '0;
     end
   end
 
@@ -186,6 +231,7 @@ module row_regs
       apply_bias <= 1'b0;
       apply_fade <= 1'b0;
       apply_scratch <= 1'b0;
+      apply_control <= 1'b0;
       apply_local <= '0;
       apply_global <= '0;
     end else begin
@@ -193,6 +239,7 @@ module row_regs
       apply_bias <= write && hit_bias;
       apply_fade <= write && hit_fade;
       apply_scratch <= write && hit_scratch;
+      apply_control <= write && hit_control;
       for (int router = 0; router < ROUTERS; router++) begin
         apply_local[router] <= write && hit_local && port_index == 4'(router);
       end
@@ -229,7 +276,6 @@ module row_regs
 
     if (execute) begin
       request_error <= !mapped;
-      request_rdata <= request_write ? 32'd0 : read_value;
     end
   end
 
@@ -241,9 +287,10 @@ module row_regs
       bias <= '0;
       fade_interval <= FADE_RESET;
       scratch <= '0;
+      control_enable <= 1'b0;
       local_port <= '0;
       global_port <= '0;
-      copy_pending <= 1'b0;
+      config_moved <= 1'b0;
     end else begin
       if (apply_router) begin
         {router_id, router_group} <= 12'(merge_bytes({20'd0, router_id, router_group}, apply_wdata, apply_wstrb));
@@ -257,6 +304,9 @@ module row_regs
       if (apply_scratch) begin
         scratch <= merge_bytes(scratch, apply_wdata, apply_wstrb);
       end
+      if (apply_control) begin
+        control_enable <= apply_wstrb[0] ? apply_wdata[0] : control_enable;
+      end
       for (int router = 0; router < ROUTERS; router++) begin
         if (apply_local[router]) begin
           local_port[router] <= PORT_W'(merge_bytes({26'd0, local_port[router]}, apply_wdata, apply_wstrb));
@@ -267,38 +317,24 @@ module row_regs
           global_port[link] <= PORT_W'(merge_bytes({26'd0, global_port[link]}, apply_wdata, apply_wstrb));
         end
       end
-      copy_pending <= apply_router || apply_bias || apply_fade || (|apply_local) || (|apply_global);
+      config_moved <= apply_router || apply_bias || apply_fade || apply_control || (|apply_local) || (|apply_global);
     end
   end
 
-  // Configuration leaves through a second register that the placer puts
-  // midway, because the far tiles are about 750 um from this unit.
-  always_ff @(posedge access_clk) begin
-    if (reset) begin
-      cfg_group <= '0;
-      cfg_router <= '0;
-      cfg_bias <= '0;
-      cfg_fade_interval <= FADE_RESET;
-      cfg_local_port <= '0;
-      cfg_global_port <= '0;
-    end else if (copy_pending) begin
-      cfg_group <= router_group;
-      cfg_router <= router_id;
-      cfg_bias <= bias;
-      cfg_fade_interval <= fade_interval;
-      cfg_local_port <= local_port;
-      cfg_global_port <= global_port;
-    end
-  end
+  // Configuration leaves from these registers. config_moved marks the cycle
+  // after a change, so the strip registers on the way to the tiles load only
+  // then.
+  assign cfg_group = router_group;
+  assign cfg_router = router_id;
+  assign cfg_bias = bias;
+  assign cfg_fade_interval = fade_interval;
+  assign cfg_local_port = local_port;
+  assign cfg_global_port = global_port;
+  assign cfg_enable = control_enable;
+  assign cfg_moved = config_moved;
 
-  // event counters
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      event_pulse <= '0;
-    end else begin
-      event_pulse <= tile_event;
-    end
-  end
+  // event counters, the pulses registered above their tiles
+  assign event_pulse = tile_event;
 
   always_ff @(posedge count_clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin

@@ -5,6 +5,7 @@ module row_xbar
   input  logic                             rst_n,
   input  logic                             scan_en,
   output logic                             tile_rst_n,
+  output logic                             column_reset,
 
   input  logic [NUM_TILES-1:0]             xb_valid,
   input  logic [NUM_TILES-1:0][FLIT_W-1:0] xb_flit,
@@ -14,6 +15,9 @@ module row_xbar
 
   input  logic [NUM_VCS-1:0]               spine_out_credit,
   output logic [NUM_VCS-1:0]               spine_credit,
+  input  logic                             spine_out_rx_ready,
+  output logic                             spine_ready,
+  output logic                             spine_out_tx_ready,
 
   output logic                             spine_out_valid,
   output logic [FLIT_W-1:0]                spine_out_flit,
@@ -34,14 +38,24 @@ module row_xbar
   end
 
   assign reset = !rst_stage4_n;
+  assign column_reset = reset;
 
-  // credits from the spine, counted in the allocator one cycle later
+  // Credits and the receiver's ready from the spine are registered together,
+  // so the allocator sees a credit no earlier than the ready that allows it.
   always_ff @(posedge clk) begin
     if (reset) begin
       spine_credit <= '0;
+      spine_ready <= 1'b0;
     end else begin
       spine_credit <= spine_out_credit;
+      spine_ready <= spine_out_rx_ready;
     end
+  end
+
+  // The allocator's credit counters leave reset in the same cycle as this
+  // column, so the column drives their ready at the north pins.
+  always_ff @(posedge clk) begin
+    spine_out_tx_ready <= !reset;
   end
 
   logic                 column_clk;

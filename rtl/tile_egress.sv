@@ -4,6 +4,7 @@ module tile_egress
   input  logic                             clk,
   input  logic                             tile_reset_n,
   input  logic                             scan_en,
+  input  logic                             enable,
   input  logic [GROUP_W-1:0]               own_group,
   input  logic [ROUTER_W-1:0]              own_router,
   input  logic [LEVELS_W-1:0]              own_levels,
@@ -13,12 +14,20 @@ module tile_egress
   input  logic [FLIT_W-1:0]                spine_in_flit,
   input  logic [SIDE_W-1:0]                spine_in_side,
   output logic [NUM_VCS-1:0]               spine_in_credit,
+  input  logic                             spine_in_tx_ready,
+  output logic                             spine_in_rx_ready,
 
   // port link
   output logic                             port_out_valid,
   output logic [FLIT_W-1:0]                port_out_flit,
   output logic [SIDE_W-1:0]                port_out_side,
   input  logic [NUM_VCS-1:0]               port_out_credit,
+  output logic                             port_out_tx_ready,
+  input  logic                             port_out_rx_ready,
+
+  // head in the spine register, before its sender fields are replaced
+  output logic                             spine_head,
+  output logic [FLIT_W-1:0]                spine_flit,
 
   output logic [LEVEL_W-1:0]               glv_out,
   output logic                             evt_out_flit
@@ -37,6 +46,14 @@ module tile_egress
   logic [FLIT_W-1:0] stamp_flit_q;
   logic [SIDE_W-1:0] stamp_side_q;
   logic [COUNT_W-1:0] credits_q [NUM_VCS];
+  logic [COUNT_W-1:0] forward_q [NUM_VCS];
+  logic [NUM_VCS-1:0] returned_q;
+  logic [NUM_VCS-1:0] returned;
+  logic [NUM_VCS-1:0] forward;
+  logic receiver_ready_q;
+  logic spine_ready_q;
+  logic forward_allowed;
+  logic send;
   logic [FREE_W-1:0] free;
   logic [FREE_W-1:0] used;
   logic credits_moved_q;
@@ -45,13 +62,35 @@ module tile_egress
     reset_n <= tile_reset_n;
   end
 
+  // link and spine ready bits
+  always_ff @(posedge clk) begin
+    port_out_tx_ready <= reset_n;
+    spine_in_rx_ready <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      receiver_ready_q <= 1'b0;
+      spine_ready_q <= 1'b0;
+    end else begin
+      receiver_ready_q <= port_out_rx_ready;
+      spine_ready_q <= spine_in_tx_ready;
+    end
+  end
+
+  assign forward_allowed = spine_ready_q && enable;
+
+  // The gate also runs while the partner is not ready, so that the credit counts clear.
   assign gate_enable = !reset_n
                     || spine_in_valid
                     || spine_valid_q
                     || stamp_valid_q
                     || port_out_valid
+                    || (|returned)
+                    || (|forward)
                     || (|spine_in_credit)
-                    || credits_moved_q;
+                    || credits_moved_q
+                    || !receiver_ready_q;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -97,42 +136,49 @@ module tile_egress
     end
   end
 
-  // port register
+  assign spine_head = spine_valid_q && spine_side_q[SIDE_HEAD];
+  assign spine_flit = spine_flit_q;
+
+  // port register, nothing is sent while the partner is not ready
+  assign send = stamp_valid_q && receiver_ready_q;
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       port_out_valid <= 1'b0;
       evt_out_flit <= 1'b0;
     end else begin
-      port_out_valid <= stamp_valid_q;
-      evt_out_flit <= stamp_valid_q;
+      port_out_valid <= send;
+      evt_out_flit <= send;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stamp_valid_q) begin
+    if (send) begin
       port_out_flit <= stamp_flit_q;
       port_out_side <= stamp_side_q;
     end
   end
 
-  // downstream credits
+  // downstream credits, taken only while the partner is ready
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      spine_in_credit <= '0;
+      returned_q <= '0;
     end else begin
-      spine_in_credit <= port_out_credit;
+      returned_q <= port_out_credit;
     end
   end
+
+  assign returned = returned_q & {NUM_VCS{receiver_ready_q}};
 
   for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
     logic sent;
 
-    assign sent = stamp_valid_q && stamp_side_q[SIDE_VC_LO +: 2] == 2'(vc);
+    assign sent = send && stamp_side_q[SIDE_VC_LO +: 2] == 2'(vc);
 
     always_ff @(posedge gated_clk) begin
-      if (!reset_n) begin
+      if (!reset_n || !receiver_ready_q) begin
         credits_q[vc] <= '0;
-      end else if (spine_in_credit[vc] != sent) begin
+      end else if (returned[vc] != sent) begin
         credits_q[vc] <= sent ? credits_q[vc] - 1'b1 : credits_q[vc] + 1'b1;
       end
     end
@@ -142,7 +188,30 @@ module tile_egress
     if (!reset_n) begin
       credits_moved_q <= 1'b0;
     end else begin
-      credits_moved_q <= (|spine_in_credit) || stamp_valid_q;
+      credits_moved_q <= (|returned) || send || !receiver_ready_q;
+    end
+  end
+
+  // partner credits forwarded to the spine, one a cycle per vc
+  // A returned credit can leave in the cycle it is counted. The count stays within the partner's
+  // depth, because the spine sends to the partner only on credits forwarded here.
+  for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_forward
+    assign forward[vc] = (forward_q[vc] != '0 || returned[vc]) && forward_allowed;
+
+    always_ff @(posedge gated_clk) begin
+      if (!reset_n) begin
+        forward_q[vc] <= '0;
+      end else if (returned[vc] != forward[vc]) begin
+        forward_q[vc] <= returned[vc] ? forward_q[vc] + 1'b1 : forward_q[vc] - 1'b1;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (!reset_n) begin
+        spine_in_credit[vc] <= 1'b0;
+      end else begin
+        spine_in_credit[vc] <= forward[vc];
+      end
     end
   end
 

@@ -4,12 +4,15 @@ module tile_ingress
   input  logic                             clk,
   input  logic                             tile_reset_n,
   input  logic                             scan_en,
+  input  logic                             enable,
 
   // port link
   input  logic                             port_in_valid,
   input  logic [FLIT_W-1:0]                port_in_flit,
   input  logic [SIDE_W-1:0]                port_in_side,
   output logic [NUM_VCS-1:0]               port_in_credit,
+  input  logic                             port_in_tx_ready,
+  output logic                             port_in_rx_ready,
 
   // flits leaving the input buffer
   input  logic [NUM_VCS-1:0]               departure,
@@ -38,6 +41,9 @@ module tile_ingress
   logic [COUNT_W-1:0] used_q [NUM_VCS];
   logic [COUNT_W-1:0] owed_q [NUM_VCS];
   logic [NUM_VCS-1:0] owed;
+  logic [NUM_VCS-1:0] send;
+  logic sender_ready_q;
+  logic credit_allowed;
   logic gate_enable;
   logic gated_clk;
 
@@ -45,12 +51,27 @@ module tile_ingress
     reset_n <= tile_reset_n;
   end
 
+  // link ready bits
+  always_ff @(posedge clk) begin
+    port_in_rx_ready <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sender_ready_q <= 1'b0;
+    end else begin
+      sender_ready_q <= port_in_tx_ready;
+    end
+  end
+
+  assign credit_allowed = sender_ready_q && enable;
+
   assign gate_enable = !reset_n
                     || port_in_valid
                     || arrival_valid
                     || accepted_valid
                     || (|departure)
-                    || (|owed)
+                    || (|send)
                     || (|port_in_credit);
 
   clock_gate u_gate (
@@ -104,11 +125,14 @@ module tile_ingress
   end
 
   // occupancy and credits owed per vc
+  // Credits owed are held while the partner's counters are in reset or the row is disabled. The
+  // count still stays within the depth, because the partner sends only on credits it was given.
   for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_vc
     logic arrive;
 
     assign arrive = arrival_accept && arrival_vc == 2'(vc);
     assign owed[vc] = owed_q[vc] != '0;
+    assign send[vc] = owed[vc] && credit_allowed;
 
     always_ff @(posedge gated_clk) begin
       if (!reset_n) begin
@@ -121,7 +145,7 @@ module tile_ingress
     always_ff @(posedge gated_clk) begin
       if (!reset_n) begin
         owed_q[vc] <= COUNT_W'(VC_DEPTH);
-      end else if (departure[vc] != owed[vc]) begin
+      end else if (departure[vc] != send[vc]) begin
         owed_q[vc] <= departure[vc] ? owed_q[vc] + 1'b1 : owed_q[vc] - 1'b1;
       end
     end
@@ -130,7 +154,7 @@ module tile_ingress
       if (!reset_n) begin
         port_in_credit[vc] <= 1'b0;
       end else begin
-        port_in_credit[vc] <= owed[vc];
+        port_in_credit[vc] <= send[vc];
       end
     end
   end

@@ -20,6 +20,12 @@ module tile_merge
   // the same head one cycle later
   input  logic [LEVELS_W-1:0]              accepted_levels,
 
+  // head in the egress spine register
+  input  logic                             spine_head,
+  input  logic [GROUP_W-1:0]               spine_source_group,
+  input  logic [ROUTER_W-1:0]              spine_source_router,
+  input  logic [LEVELS_W-1:0]              spine_levels,
+
   // row merge sharing
   output logic                             merge_out_valid,
   output logic [ROUTER_W-1:0]              merge_out_router,
@@ -45,6 +51,10 @@ module tile_merge
   logic [ROUTERS-1:0] record_rows;
   logic [ROUTER_W-1:0] record_router_q;
   logic record_written;
+  logic spine_record;
+  logic offer_load;
+  logic offer_taken;
+  logic offer_loaded_q;
   logic gate_enable;
   logic gated_clk;
   logic shared_valid_q;
@@ -69,8 +79,14 @@ module tile_merge
     end
   end
 
+  // spine record, taken before the egress replaces the sender fields
+  assign spine_record = spine_head
+                     && spine_source_group == own_group
+                     && spine_source_router != own_router
+                     && spine_source_router < ROUTER_W'(ROUTERS);
+
   assign record_written = |ingress_write;
-  assign gate_enable = !reset_n || record || record_written || merge_out_valid;
+  assign gate_enable = !reset_n || record || record_written || spine_record || merge_out_valid;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -94,18 +110,31 @@ module tile_merge
   end
 
   // offered record, a newer one replaces one not yet taken
+  // An acknowledge belongs to the record offered a cycle earlier. A record loaded at that edge is
+  // newer and stays offered.
+  assign offer_load = record_written || spine_record;
+  assign offer_taken = merge_out_ack && !offer_loaded_q;
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       merge_out_valid <= 1'b0;
     end else begin
-      merge_out_valid <= record_written || (merge_out_valid && !merge_out_ack);
+      merge_out_valid <= offer_load || (merge_out_valid && !offer_taken);
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    offer_loaded_q <= offer_load;
+  end
+
+  // the ingress record wins over a spine record of the same cycle
+  always_ff @(posedge gated_clk) begin
     if (record_written) begin
       merge_out_router <= record_router_q;
       merge_out_levels <= accepted_levels;
+    end else if (spine_record) begin
+      merge_out_router <= spine_source_router;
+      merge_out_levels <= spine_levels;
     end
   end
 

@@ -189,10 +189,12 @@ def check_row(block):
         fail(f"outline: {aspect:.2f}:1, the plan is near 4:1")
 
     # pin sides: links under their tile, spine above it, the rest west, core_clk north middle
-    flit = {"port_in_flit": 128, "port_in_side": 8, "port_in_valid": 1, "port_in_credit": 4, "port_out_flit": 128,
-            "port_out_side": 8, "port_out_valid": 1, "port_out_credit": 4, "spine_out_flit": 128, "spine_out_side": 8,
-            "spine_out_valid": 1, "spine_out_row": 3, "spine_out_credit": 4, "spine_in_flit": 128, "spine_in_side": 8,
-            "spine_in_valid": 1, "spine_in_credit": 4}
+    flit = {"port_in_flit": 128, "port_in_side": 8, "port_in_valid": 1, "port_in_credit": 4, "port_in_tx_ready": 1,
+            "port_in_rx_ready": 1, "port_out_flit": 128, "port_out_side": 8, "port_out_valid": 1, "port_out_credit": 4,
+            "port_out_tx_ready": 1, "port_out_rx_ready": 1, "spine_out_flit": 128, "spine_out_side": 8,
+            "spine_out_valid": 1, "spine_out_row": 3, "spine_out_credit": 4, "spine_out_tx_ready": 1,
+            "spine_out_rx_ready": 1, "spine_in_flit": 128, "spine_in_side": 8, "spine_in_valid": 1, "spine_in_credit": 4,
+            "spine_in_tx_ready": 1, "spine_in_rx_ready": 1}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue

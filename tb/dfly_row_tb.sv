@@ -15,19 +15,27 @@ module dfly_row_tb;
   logic [TILES*128-1:0]   port_in_flit = '0;
   logic [TILES*8-1:0]     port_in_side = '0;
   logic [TILES*VCS-1:0]   port_in_credit;
+  logic [TILES-1:0]       port_in_tx_ready = '0;
+  logic [TILES-1:0]       port_in_rx_ready;
   logic [TILES-1:0]       port_out_valid;
   logic [TILES*128-1:0]   port_out_flit;
   logic [TILES*8-1:0]     port_out_side;
   logic [TILES*VCS-1:0]   port_out_credit = '0;
+  logic [TILES-1:0]       port_out_tx_ready;
+  logic [TILES-1:0]       port_out_rx_ready = '0;
   logic [COLS-1:0]        spine_out_valid;
   logic [COLS*128-1:0]    spine_out_flit;
   logic [COLS*8-1:0]      spine_out_side;
   logic [COLS*3-1:0]      spine_out_row;
   logic [COLS*VCS-1:0]    spine_out_credit = '0;
+  logic [COLS-1:0]        spine_out_tx_ready;
+  logic [COLS-1:0]        spine_out_rx_ready = '0;
   logic [TILES-1:0]       spine_in_valid = '0;
   logic [TILES*128-1:0]   spine_in_flit = '0;
   logic [TILES*8-1:0]     spine_in_side = '0;
   logic [TILES*VCS-1:0]   spine_in_credit;
+  logic [TILES-1:0]       spine_in_tx_ready = '0;
+  logic [TILES-1:0]       spine_in_rx_ready;
   logic [47:0]            glv_in = '0;
   logic [TILES*3-1:0]     glv_out;
   logic                   s_axi_awvalid = 1'b0;
@@ -51,58 +59,65 @@ module dfly_row_tb;
   logic [1:0]             s_axi_rresp;
 
   dfly_row dut (
-    .core_clk         (core_clk),
-    .axi_clk          (axi_clk),
-    .core_rst_n       (core_rst_n),
-    .axi_rst_n        (axi_rst_n),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .port_in_valid    (port_in_valid),
-    .port_in_flit     (port_in_flit),
-    .port_in_side     (port_in_side),
-    .port_in_credit   (port_in_credit),
-    .port_out_valid   (port_out_valid),
-    .port_out_flit    (port_out_flit),
-    .port_out_side    (port_out_side),
-    .port_out_credit  (port_out_credit),
-    .spine_out_valid  (spine_out_valid),
-    .spine_out_flit   (spine_out_flit),
-    .spine_out_side   (spine_out_side),
-    .spine_out_row    (spine_out_row),
-    .spine_out_credit (spine_out_credit),
-    .spine_in_valid   (spine_in_valid),
-    .spine_in_flit    (spine_in_flit),
-    .spine_in_side    (spine_in_side),
-    .spine_in_credit  (spine_in_credit),
-    .glv_in           (glv_in),
-    .glv_out          (glv_out),
-    .s_axi_awvalid    (s_axi_awvalid),
-    .s_axi_awready    (s_axi_awready),
-    .s_axi_awaddr     (s_axi_awaddr),
-    .s_axi_awprot     (s_axi_awprot),
-    .s_axi_wvalid     (s_axi_wvalid),
-    .s_axi_wready     (s_axi_wready),
-    .s_axi_wdata      (s_axi_wdata),
-    .s_axi_wstrb      (s_axi_wstrb),
-    .s_axi_bvalid     (s_axi_bvalid),
-    .s_axi_bready     (s_axi_bready),
-    .s_axi_bresp      (s_axi_bresp),
-    .s_axi_arvalid    (s_axi_arvalid),
-    .s_axi_arready    (s_axi_arready),
-    .s_axi_araddr     (s_axi_araddr),
-    .s_axi_arprot     (s_axi_arprot),
-    .s_axi_rvalid     (s_axi_rvalid),
-    .s_axi_rready     (s_axi_rready),
-    .s_axi_rdata      (s_axi_rdata),
-    .s_axi_rresp      (s_axi_rresp)
+    .core_clk           (core_clk),
+    .axi_clk            (axi_clk),
+    .core_rst_n         (core_rst_n),
+    .axi_rst_n          (axi_rst_n),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .port_in_valid      (port_in_valid),
+    .port_in_flit       (port_in_flit),
+    .port_in_side       (port_in_side),
+    .port_in_credit     (port_in_credit),
+    .port_in_tx_ready   (port_in_tx_ready),
+    .port_in_rx_ready   (port_in_rx_ready),
+    .port_out_valid     (port_out_valid),
+    .port_out_flit      (port_out_flit),
+    .port_out_side      (port_out_side),
+    .port_out_credit    (port_out_credit),
+    .port_out_tx_ready  (port_out_tx_ready),
+    .port_out_rx_ready  (port_out_rx_ready),
+    .spine_out_valid    (spine_out_valid),
+    .spine_out_flit     (spine_out_flit),
+    .spine_out_side     (spine_out_side),
+    .spine_out_row      (spine_out_row),
+    .spine_out_credit   (spine_out_credit),
+    .spine_out_tx_ready (spine_out_tx_ready),
+    .spine_out_rx_ready (spine_out_rx_ready),
+    .spine_in_valid     (spine_in_valid),
+    .spine_in_flit      (spine_in_flit),
+    .spine_in_side      (spine_in_side),
+    .spine_in_credit    (spine_in_credit),
+    .spine_in_tx_ready  (spine_in_tx_ready),
+    .spine_in_rx_ready  (spine_in_rx_ready),
+    .glv_in             (glv_in),
+    .glv_out            (glv_out),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_awprot       (s_axi_awprot),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_arprot       (s_axi_arprot),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp)
   );
 
   string  test_name;
   longint watchdog_cycles;
   longint edge_count = 0;
   row_model env;
-  logic [TILES*VCS-1:0] credit_trace [61];
 
   // axi monitor and master timing
   int     axi_writes_open;
@@ -112,6 +127,7 @@ module dfly_row_tb;
   longint axi_w_cycle;
   longint axi_b_cycle;
   longint axi_r_cycle;
+  longint axi_ar_cycle;
 
   // clocks, axi_clk rises with every other core_clk rising edge
   initial begin : clocks
@@ -156,6 +172,10 @@ module dfly_row_tb;
     env.s_axi_awready = s_axi_awready;
     env.s_axi_wready = s_axi_wready;
     env.s_axi_arready = s_axi_arready;
+    env.port_in_rx_ready = port_in_rx_ready;
+    env.port_out_tx_ready = port_out_tx_ready;
+    env.spine_out_tx_ready = spine_out_tx_ready;
+    env.spine_in_rx_ready = spine_in_rx_ready;
 
     if (!core_rst_n) begin
       if (!env.in_reset) begin
@@ -166,11 +186,12 @@ module dfly_row_tb;
       env.reset_release = -1;
     end else if (env.in_reset) begin
       if (env.reset_release < 0) env.reset_release = cycle;
-      if (cycle == env.reset_release + 3 + env.partner_late) begin
+      if (cycle == env.reset_release + 3) begin
         env.in_reset = 1'b0;
         env.start_models(cycle + 1);
       end
     end
+    env.check_readies(cycle);
 
     if (env.glv_value.size() == 0 || glv_in != env.glv_value[env.glv_value.size()-1]) begin
       env.glv_since.push_back(cycle);
@@ -180,11 +201,11 @@ module dfly_row_tb;
     if (!env.in_reset && cycle >= env.live_from) env.observe(cycle);
     else if (env.in_reset && cycle >= env.reset_assert + 6 && (env.reset_release < 0 || cycle <= env.reset_release + 3))
       env.check_quiet(cycle);
-    if (env.reset_release >= 0 && cycle >= env.reset_release && cycle <= env.reset_release + 60)
-      credit_trace[cycle - env.reset_release] = port_in_credit;
+    env.remember_readies();
 
     if (!env.in_reset) env.drive(cycle + 1);
     else env.drive_idle();
+    env.drive_readies(cycle + 1);
 
     if (cycle > watchdog_cycles) begin
       env.fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
@@ -205,6 +226,10 @@ module dfly_row_tb;
     spine_in_valid = env.next_spine_in_valid;
     spine_in_flit = env.next_spine_in_flit;
     spine_in_side = env.next_spine_in_side;
+    port_in_tx_ready = env.next_port_in_tx_ready;
+    port_out_rx_ready = env.next_port_out_rx_ready;
+    spine_out_rx_ready = env.next_spine_out_rx_ready;
+    spine_in_tx_ready = env.next_spine_in_tx_ready;
   end
 
   // axi protocol monitor
@@ -318,6 +343,7 @@ module dfly_row_tb;
     while (!finished) begin
       @(posedge axi_clk);
       address_now = !address_done && s_axi_arready;
+      if (address_now) axi_ar_cycle = now();
       if (s_axi_rvalid && address_done) begin
         data = s_axi_rdata;
         response = s_axi_rresp;
@@ -442,6 +468,7 @@ module dfly_row_tb;
     release_resets(1'b1, 1'b1, release_cycle);
     wait_until(release_cycle + 3);
     read_expect(A_ID, ID_VALUE);
+    check_first_access(axi_ar_cycle, release_cycle);
     read_value(A_PARAMS, params);
     env.n_entries = params[7:0];
     env.n_routers = env.n_entries / LINKS_PER_ROUTER;
@@ -452,6 +479,19 @@ module dfly_row_tb;
       env.n_routers = 8;
     end
     $display("info: TABLE_ENTRIES %0d, %0d routers per group", env.n_entries, env.n_routers);
+  endtask
+
+  // R + 4 falls on an axi_clk edge, so the first access after a core reset is taken at R + 6
+  function automatic void check_first_access(longint accepted, longint release_cycle);
+    if (accepted != release_cycle + 6)
+      env.fail($sformatf("first access after the core reset accepted in cycle R + %0d, expected R + 6",
+                         accepted - release_cycle));
+  endfunction
+
+  // credits flow once CONTROL.ENABLE is set, within eight cycles of the write
+  task automatic set_enable(bit enable);
+    write_expect(A_CONTROL, 32'(enable));
+    wait_cycles(14);
   endtask
 
   task automatic set_fade(int interval);
@@ -474,6 +514,7 @@ module dfly_row_tb;
     for (int j = 0; j < LINKS_PER_ROUTER; j++)
       write_expect(A_GLOBAL_PORT + 12'(4 * j), random_ports ? env.below(64) : ((j + 5) % 8) * 8 + ((j * 5 + 2) % 8));
     wait_cycles(8);
+    set_enable(1'b1);
   endtask
 
   task automatic set_glv(logic [47:0] value);
@@ -830,6 +871,8 @@ module dfly_row_tb;
       query_row(t, re, EXPECT_MODEL, 0, level_mask(3), "record of tile 6");
     end
 
+    spine_records(rows[5], rows[6], rows[7], rows[8]);
+
     // records that every table ignores
     wait_all_idle();
     push_record(4, env.cfg_router, env.cfg_group, env.uniform_levels(7));
@@ -897,6 +940,46 @@ module dfly_row_tb;
       env.fail($sformatf("%0d queries sent, %0d checked", env.explicit_sent, env.explicit_checked));
   endtask
 
+  // A head at tile 2's spine_in from router spine_router reaches every table, its own tile's included, and
+  // one from another group carries no record. At tile 5 an ingress record and a spine record are offered in
+  // one cycle, and only the ingress record may reach the tables. The rows start at their reset level 3 and
+  // the fade is stopped.
+  task automatic spine_records(int spine_router, int kept_router, int dropped_router, int foreign_router);
+    int records;
+    int vc;
+    int index;
+    wait_all_idle();
+    records = env.spine_records;
+    env.push_spine_packet(6, 0, 1, env.record_head(foreign_router, env.other_group(env.cfg_group),
+                                                   env.uniform_levels(7)));
+    env.push_spine_packet(2, 1, 1, env.record_head(spine_router, env.cfg_group, env.uniform_levels(7)));
+    while (env.spine_records == records) @(posedge core_clk);
+    wait_cycles(30);
+    for (int t = 0; t < TILES; t++) begin
+      query_row(t, spine_router, EXPECT_MASK, level_mask(7), level_mask(3), "spine record of tile 2");
+      query_row(t, foreign_router, EXPECT_MASK, level_mask(3), level_mask(7), "spine head from another group");
+    end
+
+    wait_all_idle();
+    wait_cycles(20);
+    records = env.spine_records;
+    env.push_spine_packet(5, 2, 1, env.record_head(dropped_router, env.cfg_group, env.uniform_levels(7)), 1'b1);
+    vc = 3;
+    void'(env.push_packet(5, vc, env.record_head(kept_router, env.cfg_group, env.uniform_levels(0)), 1));
+    env.send_queue[5][vc][0].pair_spine = 1'b1;
+    while (env.spine_records == records) @(posedge core_clk);
+    index = env.record_pins.size() - 1;
+    if (!env.record_spine[index] || !env.record_dropped[index])
+      env.fail("bench: the spine record of tile 5 did not meet its ingress record");
+    wait_cycles(30);
+    for (int t = 0; t < TILES; t++) begin
+      query_row(t, dropped_router, EXPECT_MASK, level_mask(3), level_mask(7),
+                "spine record offered with an ingress record at tile 5");
+      query_row(t, kept_router, EXPECT_MASK, level_mask(0), level_mask(3),
+                "ingress record offered with a spine record at tile 5");
+    end
+  endtask
+
   // One record offered at each tile in turn while six other tiles offer a record in every cycle. It must be
   // in the table of the seventh tile, which offers nothing, by cycle t + 12 after its offer in cycle t
   // (route A of a head at the pins 13 cycles after the record head).
@@ -904,6 +987,7 @@ module dfly_row_tb;
     int rows [$];
     int busy;
     int quiet;
+    int records;
     longint pins;
     start_run();
     configure(20 % (env.n_entries + 1), 1, 0, 0, 1'b0);
@@ -934,6 +1018,25 @@ module dfly_row_tb;
       wait_all_idle();
       wait_cycles(30);
     end
+
+    // a spine record at tile 3, offered two cycles after its head is at spine_in, reaches tile 7 twelve cycles later
+    for (int t = 0; t < TILES; t++) begin
+      if (t == 3 || t == 7) continue;
+      for (int i = 0; i < 40; i++)
+        void'(env.push_packet(t, i % VCS, env.record_head(busy, env.cfg_group, env.uniform_levels(3)), 1));
+    end
+    wait_cycles(6);
+    records = env.spine_records;
+    env.push_spine_packet(3, 0, 1, env.record_head(rows[8], env.cfg_group, env.uniform_levels(7)));
+    while (env.spine_records == records) @(posedge core_clk);
+    pins = env.record_pins[env.record_pins.size() - 1] + 1;
+    wait_until(pins + 12);
+    query_row(7, rows[8], EXPECT_MASK, level_mask(7), level_mask(3), "spine record at tile 3 among six busy tiles");
+    for (int t = 0; t < 7; t++) begin
+      if (t != 3 && env.tile_idle(t))
+        env.fail($sformatf("bench: tile %0d stopped offering before the query at tile 7", t));
+    end
+    wait_all_idle();
     drain();
     check_credits_home();
   endtask
@@ -1321,6 +1424,60 @@ module dfly_row_tb;
     if (head_b != tail_a + 1)
       env.fail($sformatf("the waiting head left %0d cycles after the tail that freed its VC, expected 1",
                          head_b - tail_a));
+    short_spine_loop();
+  endtask
+
+  // A grant in cycle A puts the flit at spine_out in cycle A + 4, the spine returns its credit in A + 5 and
+  // the allocation can use it in A + 7. A column VC whose spine holds seven credits therefore still takes a
+  // flit in every cycle. Each tile streams one packet into its own column, on one output VC per round:
+  // terminal ports for VC 0, rule 2 heads on a global and on a local link for VCs 1 and 2, and local hops
+  // in the destination group for VC 3.
+  task automatic short_spine_loop();
+    logic [87:0] fields;
+    int router;
+    int link;
+    env.spine_depth = 7;
+    start_run();
+    configure(3, 1, 0, -1, 1'b0);
+    env.log_departures = 1'b1;
+    for (int out_vc = 0; out_vc < VCS; out_vc++) begin
+      for (int t = 0; t < TILES; t++) env.departures[t][out_vc].delete();
+      for (int t = 0; t < TILES; t++) begin
+        router = -1;
+        link = -1;
+        for (int r = 0; r < env.n_routers; r++) begin
+          if (r != env.cfg_router && env.cfg_local_port[r] % 8 == t) router = r;
+        end
+        for (int k = 0; k < env.n_entries; k++) begin
+          if ((out_vc == 1) == (env.owner(k) == env.cfg_router) && env.link_port(k) % 8 == t) link = k;
+        end
+        if ((out_vc == 3 && router < 0) || ((out_vc == 1 || out_vc == 2) && link < 0)) begin
+          env.fail($sformatf("bench: no route to column %0d on VC %0d", t, out_vc));
+          continue;
+        end
+        case (out_vc)
+          0: fields = env.foreign_head(env.cfg_group, PH_MIN, 0, env.cfg_router, 8 + t);
+          3: fields = env.foreign_head(env.cfg_group, PH_MIN, 0, router, 0);
+          default: fields = env.foreign_head(group_of_link(link, env.cfg_group, env.n_entries), PH_VAL, env.cfg_group);
+        endcase
+        void'(env.push_packet(t, out_vc, fields, 40));
+      end
+      wait_all_idle();
+      wait_cycles(60);
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 1; i < env.departures[t][out_vc].size(); i++) begin
+          if (env.departures[t][out_vc][i] != env.departures[t][out_vc][i-1] + 1)
+            env.fail($sformatf("column %0d VC %0d: flit %0d left %0d cycles after the one before on a spine loop of 7 credits",
+                               t, out_vc, i, env.departures[t][out_vc][i] - env.departures[t][out_vc][i-1]));
+        end
+        if (env.departures[t][out_vc].size() != 40)
+          env.fail($sformatf("column %0d VC %0d: %0d flits left, 40 were sent", t, out_vc,
+                             env.departures[t][out_vc].size()));
+      end
+    end
+    env.log_departures = 1'b0;
+    drain();
+    check_credits_home();
   endtask
 
   // words of a line, separated by blanks
@@ -1389,6 +1546,7 @@ module dfly_row_tb;
         "head": begin
           if (heads == 0) begin
             set_glv(levels);
+            set_enable(1'b1);
             wait_cycles(16);
           end
           if (words.size() != 14) env.fail({"route vector line not understood: ", line});
@@ -1411,26 +1569,54 @@ module dfly_row_tb;
                                                                        heads, env.vectors_checked));
   endtask
 
+  task automatic set_modes(int mode);
+    for (int t = 0; t < TILES; t++) begin
+      env.in_mode[t] = mode;
+      env.spine_mode[t] = mode;
+    end
+  endtask
+
+  // A core reset clears the configuration and CONTROL.ENABLE, so software writes both again before the
+  // link partners get a credit. The generators stop with the reset, because their queued heads would name
+  // the cleared router.
+  task automatic core_reset_assert();
+    set_modes(MODE_OFF);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic restore_traffic();
+    write_expect(A_ROUTER, (3 << 8) | 12);
+    set_enable(1'b1);
+    set_modes(MODE_WORKLOAD);
+  endtask
+
+  task automatic check_full_rate(int settle, int window, string what);
+    longint window_start;
+    longint flits_start;
+    wait_cycles(settle);
+    window_start = now();
+    flits_start = env.spine_flits;
+    wait_cycles(window);
+    if (env.spine_flits - flits_start < 8 * (now() - window_start))
+      env.fail($sformatf("%0.3f flits per cycle %s, full rate is 8",
+                         real'(env.spine_flits - flits_start) / real'(now() - window_start), what));
+  endtask
+
   task automatic test_core_reset();
-    logic [TILES*VCS-1:0] trace [61];
-    logic [TILES*VCS-1:0] late_trace [61];
     bit address_done;
     bit data_done;
     bit address_now;
     bit data_now;
     bit answered;
     longint release_cycle;
-    longint window_start;
-    longint flits_start;
     longint handshake;
     env.spine_depth = 32;
     start_run();
+    configure(12, 3, 0, -1, 1'b0);
     env.in_atomic = 1'b1;
     set_glv(pattern_levels(2));
-    for (int t = 0; t < TILES; t++) begin
-      env.in_mode[t] = MODE_WORKLOAD;
-      env.spine_mode[t] = MODE_WORKLOAD;
-    end
+    set_modes(MODE_WORKLOAD);
     wait_cycles(300);
 
     // a write accepted just before the core reset
@@ -1459,6 +1645,7 @@ module dfly_row_tb;
         s_axi_wvalid = 1'b0;
       end
     end
+    set_modes(MODE_OFF);
     core_rst_n = 1'b0;
     answered = 1'b0;
     repeat (6) begin
@@ -1490,13 +1677,9 @@ module dfly_row_tb;
     read_expect(A_SCRATCH, 32'h0);
     read_expect(A_ROUTER, 32'h0);
     read_expect(A_FADE, FADE_RESET);
-    wait_cycles(100);
-    window_start = now();
-    flits_start = env.spine_flits;
-    wait_cycles(300);
-    if (env.spine_flits - flits_start < 8 * (now() - window_start))
-      env.fail($sformatf("%0.3f flits per cycle after the core reset, full rate is 8",
-                     real'(env.spine_flits - flits_start) / real'(now() - window_start)));
+    read_expect(A_CONTROL, 32'h0);
+    restore_traffic();
+    check_full_rate(100, 300, "after the core reset");
 
     // address accepted before a core reset, data offered during it
     @(negedge core_clk);
@@ -1513,6 +1696,7 @@ module dfly_row_tb;
     end
     s_axi_awvalid = 1'b0;
     if (!address_now) env.note("the AXI slave takes no write address without its data");
+    set_modes(MODE_OFF);
     core_rst_n = 1'b0;
     wait_cycles(8);
     @(negedge core_clk);
@@ -1544,97 +1728,120 @@ module dfly_row_tb;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b0;
     read_expect(A_BIAS, 32'h0);
-    wait_cycles(100);
-    window_start = now();
-    flits_start = env.spine_flits;
-    wait_cycles(200);
-    if (env.spine_flits - flits_start < 8 * (now() - window_start))
-      env.fail($sformatf("%0.3f flits per cycle after the second core reset, full rate is 8",
-                         real'(env.spine_flits - flits_start) / real'(now() - window_start)));
+    restore_traffic();
+    check_full_rate(100, 200, "after the second core reset");
 
     // core reset in mid-traffic with an access in the first cycle after it
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
+    core_reset_assert();
     wait_cycles(10);
     release_resets(1'b1, 1'b0, release_cycle);
     wait_until(release_cycle + 3);
     write_expect(A_SCRATCH, 32'h600D_F00D);
+    check_first_access(axi_aw_cycle, release_cycle);
     read_expect(A_SCRATCH, 32'h600D_F00D);
-    wait_cycles(100);
-    window_start = now();
-    flits_start = env.spine_flits;
-    wait_cycles(300);
-    if (env.spine_flits - flits_start < 8 * (now() - window_start))
-      env.fail($sformatf("%0.3f flits per cycle after the third core reset, full rate is 8",
-                     real'(env.spine_flits - flits_start) / real'(now() - window_start)));
+    restore_traffic();
+    check_full_rate(100, 300, "after the third core reset");
 
-    // credit loops across the end of a joint reset, with the partners on time and then eight cycles late
-    credit_loops_after_reset(0, trace);
-    credit_loops_after_reset(8, late_trace);
-    for (int c = 0; c <= 60; c++) begin
-      if (trace[c] != late_trace[c])
-        env.fail($sformatf("port_in_credit in cycle R + %0d depends on when the partners leave reset", c));
-    end
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
+    enable_in_traffic();
+    staggered_release();
+
+    core_reset_assert();
     wait_cycles(12);
     release_resets(1'b1, 1'b0, release_cycle);
-    for (int t = 0; t < TILES; t++) begin
-      env.in_mode[t] = MODE_WORKLOAD;
-      env.spine_mode[t] = MODE_WORKLOAD;
-    end
+    wait_until(release_cycle + 3);
+    restore_traffic();
     wait_cycles(200);
     drain();
     check_credits_home();
     check_counters();
   endtask
 
-  // A joint reset in mid-traffic after which every partner returns its depth once and then holds its
-  // credits. Each tile's VCs send to the tile's own column, so every loop that carries traffic must move
-  // exactly the credits returned, one that arrived in cycle R + 4 included.
-  task automatic credit_loops_after_reset(input int late, output logic [TILES*VCS-1:0] trace [61]);
-    longint release_cycle;
-    int lost;
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    env.partner_late = late;
-    wait_cycles(16);
-    release_resets(1'b1, 1'b0, release_cycle);
+  // CONTROL.ENABLE cleared in traffic. No credit is returned or forwarded once the write has acted, the
+  // flits that the partners could still send leave the row, and setting the bit again returns every credit
+  // owed, which the full rate that follows and the credits at rest at the end of the run show.
+  task automatic enable_in_traffic();
+    longint quiet_from;
+    longint flits_before;
+    longint credits_before [TILES][VCS];
+    write_expect(A_CONTROL, 32'h0);
+    quiet_from = axi_b_cycle + 4 + 8 + 1;
+    wait_until(quiet_from);
     for (int t = 0; t < TILES; t++) begin
-      env.in_mode[t] = MODE_OFF;
-      env.spine_mode[t] = MODE_OFF;
-    end
-    wait_until(release_cycle + 4 + late + LINK_DEPTH + 4);
-    for (int c = 0; c < COLS; c++) begin
-      for (int v = 0; v < VCS; v++) env.spine_hold[c][v] = 1'b1;
-    end
-    env.link_hold = 1'b1;
-    wait_until(release_cycle + 63);
-    trace = credit_trace;
-    for (int t = 0; t < TILES; t++) begin
-      for (int v = 0; v < VCS; v++) begin
-        lost = 0;
-        for (int c = 0; c < 4 + late; c++) lost += credit_trace[c][t*VCS + v];
-        if (late == 0 && env.in_credit_total[t][v] != LINK_DEPTH)
-          env.fail($sformatf("port_in %0d VC %0d: %0d credits from R to R + 60, expected %0d", t, v,
-                             env.in_credit_total[t][v], LINK_DEPTH));
-        if (late == 0 && lost != 0) env.fail($sformatf("port_in %0d VC %0d: credit before cycle R + 4", t, v));
-        if (late > 0 && env.in_credit_total[t][v] != LINK_DEPTH - lost)
-          env.fail($sformatf("port_in %0d VC %0d: the late partner counted %0d credits, expected %0d", t, v,
-                             env.in_credit_total[t][v], LINK_DEPTH - lost));
-        if (late > 0 && t == 0 && v == 0)
-          $display("info: partners %0d cycles late lose %0d credits per VC, the loss that the reset contract prevents",
-                   late, lost);
-        for (int i = 0; i < 48; i++) begin
-          void'(env.push_packet(t, v, env.foreign_head(env.cfg_group, PH_MIN, 0, env.cfg_router, env.below(8) * 8 + t),
-                                1));
-          env.push_spine_packet(t, v, 1);
-        end
-      end
+      for (int v = 0; v < VCS; v++) credits_before[t][v] = env.in_credit_total[t][v] + env.spine_credit_total[t][v];
     end
     wait_cycles(250);
+    flits_before = env.spine_flits + env.egress_flits;
+    wait_cycles(40);
+    if (env.spine_flits + env.egress_flits != flits_before)
+      env.fail("flits still move 250 cycles after CONTROL.ENABLE was cleared");
     for (int t = 0; t < TILES; t++) begin
       for (int v = 0; v < VCS; v++) begin
+        if (env.in_credit_total[t][v] + env.spine_credit_total[t][v] != credits_before[t][v])
+          env.fail($sformatf("tile %0d VC %0d: credits returned or forwarded with CONTROL.ENABLE clear", t, v));
+        if (env.expect_queue[t][v].size() != 0)
+          env.fail($sformatf("tile %0d VC %0d: %0d accepted flits stayed in the row with CONTROL.ENABLE clear", t, v,
+                             env.expect_queue[t][v].size()));
+      end
+      if (env.egress_queue[t].size() != 0)
+        env.fail($sformatf("tile %0d: %0d flits stayed in the egress with CONTROL.ENABLE clear", t,
+                           env.egress_queue[t].size()));
+    end
+    set_enable(1'b1);
+    check_full_rate(100, 300, "after CONTROL.ENABLE was set again");
+  endtask
+
+  // A core reset in mid-traffic after which every partner and spine column leaves reset in its own cycle,
+  // from nine cycles before the row's readies rise to ninety after. Each far end returns its depth once and
+  // holds any further credits, so every loop must carry exactly one depth of flits. The traffic is queued
+  // before CONTROL.ENABLE is set and meets far ends that are still in reset. Tile 2 sends a single packet
+  // of 32 flits on VC 1, which must pass whole.
+  task automatic staggered_release();
+    int offsets [8] = '{-9, -4, -1, 0, 1, 6, 40, 90};
+    longint release_cycle;
+    longint ready_cycle;
+    core_reset_assert();
+    wait_cycles(16);
+    @(posedge axi_clk);
+    release_cycle = now() + 14;
+    ready_cycle = release_cycle + 5;
+    for (int t = 0; t < TILES; t++) begin
+      env.link_in_from[t] = ready_cycle + offsets[t];
+      env.link_out_from[t] = ready_cycle + offsets[(t + 3) % 8];
+      env.spine_from[t] = ready_cycle + offsets[(t + 5) % 8];
+      env.column_from[t] = ready_cycle + offsets[7 - t];
+    end
+    env.release_planned = 1'b1;
+    env.link_cap = LINK_DEPTH;
+    env.spine_cap = env.spine_depth;
+    wait_until(release_cycle - 1);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_until(release_cycle + 3);
+    write_expect(A_ROUTER, (3 << 8) | 12);
+    check_first_access(axi_aw_cycle, release_cycle);
+    for (int t = 0; t < TILES; t++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (t == 2 && v == 1) begin
+          void'(env.push_packet(t, v, env.foreign_head(env.cfg_group, PH_MIN, 0, env.cfg_router, 8 + t), LINK_DEPTH));
+        end else if (t != 2) begin
+          for (int i = 0; i < 48; i++)
+            void'(env.push_packet(t, v, env.foreign_head(env.cfg_group, PH_MIN, 0, env.cfg_router,
+                                                         env.below(8) * 8 + t), 1));
+        end
+        for (int i = 0; i < 48; i++) env.push_spine_packet(t, v, 1);
+      end
+    end
+    wait_cycles(30);
+    set_enable(1'b1);
+    wait_until(ready_cycle + 400);
+    for (int t = 0; t < TILES; t++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (env.in_credit_total[t][v] != LINK_DEPTH + env.in_departed[t][v])
+          env.fail($sformatf("port_in %0d VC %0d: %0d credits for %0d departed flits after the staggered release", t,
+                             v, env.in_credit_total[t][v], env.in_departed[t][v]));
+        if (env.spine_credit_total[t][v] != LINK_DEPTH)
+          env.fail($sformatf("spine_in %0d VC %0d: %0d credits forwarded after the staggered release, expected %0d", t,
+                             v, env.spine_credit_total[t][v], LINK_DEPTH));
         if (env.spine_received[t][v] != ((v == 0) ? env.spine_depth : 0))
           env.fail($sformatf("column %0d VC %0d: %0d flits on %0d credits returned after the reset", t, v,
                              env.spine_received[t][v], env.spine_credit_sent[t][v]));
@@ -1643,11 +1850,10 @@ module dfly_row_tb;
                              env.link_received[t][v], env.link_credit_sent[t][v]));
       end
     end
-    for (int c = 0; c < COLS; c++) begin
-      for (int v = 0; v < VCS; v++) env.spine_hold[c][v] = 1'b0;
-    end
-    env.link_hold = 1'b0;
-    env.partner_late = 0;
+    if (env.in_departed[2][1] != LINK_DEPTH)
+      env.fail($sformatf("tile 2 VC 1: %0d flits of a 32-flit packet left", env.in_departed[2][1]));
+    env.link_cap = -1;
+    env.spine_cap = -1;
     drain();
   endtask
 
@@ -1743,6 +1949,7 @@ module dfly_row_tb;
     read_expect(A_SCRATCH, 32'h0A0A_0A0A);
     read_expect(A_BIAS, 32'd5);
     read_expect(A_ROUTER, (2 << 8) | 7);
+    read_expect(A_CONTROL, 32'h1);
     for (int r = 0; r < env.n_routers; r++) read_expect(A_LOCAL_PORT + 12'(4 * r), env.cfg_local_port[r]);
     for (int j = 0; j < LINKS_PER_ROUTER; j++) read_expect(A_GLOBAL_PORT + 12'(4 * j), env.cfg_global_port[j]);
     check_counters();
@@ -1799,6 +2006,7 @@ module dfly_row_tb;
     read_expect(A_BIAS, 0);
     read_expect(A_FADE, FADE_RESET);
     read_expect(A_SCRATCH, 0);
+    read_expect(A_CONTROL, 0);
     for (int r = 0; r < env.n_routers; r++) read_expect(A_LOCAL_PORT + 12'(4 * r), 0);
     for (int j = 0; j < LINKS_PER_ROUTER; j++) read_expect(A_GLOBAL_PORT + 12'(4 * j), 0);
     for (int t = 0; t < TILES; t++) begin
@@ -1810,6 +2018,7 @@ module dfly_row_tb;
     shadow[A_BIAS] = 32'h0000_003F;
     shadow[A_FADE] = 32'h0000_FFFF;
     shadow[A_SCRATCH] = 32'hFFFF_FFFF;
+    shadow[A_CONTROL] = 32'h0000_0001;
     for (int r = 0; r < env.n_routers; r++) shadow[A_LOCAL_PORT + 12'(4 * r)] = 32'h3F;
     for (int j = 0; j < LINKS_PER_ROUTER; j++) shadow[A_GLOBAL_PORT + 12'(4 * j)] = 32'h3F;
     for (int t = 0; t < TILES; t++) begin
@@ -1864,7 +2073,7 @@ module dfly_row_tb;
     if (value[7:0] != 8'(env.n_entries)) env.fail("PARAMS changed by a write");
 
     // unmapped addresses
-    unmapped = '{12'h018, 12'h01C, 12'h03C, 12'h0C0, 12'h0FC, 12'h118, 12'h11C, 12'h1F8, 12'h1FC, 12'h200, 12'h400,
+    unmapped = '{12'h01C, 12'h03C, 12'h0C0, 12'h0FC, 12'h118, 12'h11C, 12'h1F8, 12'h1FC, 12'h200, 12'h400,
                  12'h800, 12'hFFC};
     for (int r = env.n_routers; r < 16; r++) unmapped.push_back(A_LOCAL_PORT + 12'(4 * r));
     foreach (unmapped[i]) begin
@@ -2016,8 +2225,13 @@ module dfly_row_tb;
       env.int_group_high[t] = '0;
       env.int_group_low[t] = '0;
     end
-    env.partner_late = 0;
-    env.link_hold = 1'b0;
+    env.link_cap = -1;
+    env.spine_cap = -1;
+    env.spine_records = 0;
+    env.last_port_in_rx_ready = '0;
+    env.last_port_out_tx_ready = '0;
+    env.last_spine_out_tx_ready = '0;
+    env.last_spine_in_rx_ready = '0;
     env.explicit_checked = 0;
     env.explicit_sent = 0;
     env.decided_valiant = 0;
@@ -2037,6 +2251,7 @@ module dfly_row_tb;
     axi_w_cycle = 0;
     axi_b_cycle = 0;
     axi_r_cycle = 0;
+    axi_ar_cycle = 0;
     env.drive_idle();
     env.next_port_in_flit = '0;
     env.next_port_in_side = '0;
@@ -2078,8 +2293,8 @@ module dfly_row_tb;
     endcase
 
     $display("FIGURE cycles %0d", now());
-    $display("info: test %s, %0d flits sent, %0d at spine_out, %0d at port_out, %0d notes", test_name, env.sent_flits,
-             env.spine_flits, env.egress_flits, env.notes);
+    $display("info: test %s, %0d flits sent, %0d at spine_out, %0d at port_out, %0d spine records, %0d notes",
+             test_name, env.sent_flits, env.spine_flits, env.egress_flits, env.spine_records, env.notes);
     if (env.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", env.errors);
     $finish;

@@ -34,6 +34,7 @@ package dfly_tb_pkg;
   localparam logic [11:0] A_BIAS = 12'h00C;
   localparam logic [11:0] A_FADE = 12'h010;
   localparam logic [11:0] A_SCRATCH = 12'h014;
+  localparam logic [11:0] A_CONTROL = 12'h018;
   localparam logic [11:0] A_LOCAL_PORT = 12'h040;
   localparam logic [11:0] A_GLOBAL_PORT = 12'h080;
   localparam logic [11:0] A_COUNT = 12'h100;
@@ -110,12 +111,14 @@ package dfly_tb_pkg;
     int           query;
     int           vector;
     bit           drop;
+    bit           pair_spine;
   } ingress_flit_t;
 
   typedef struct {
     logic [127:0] flit;
     logic [7:0]   side;
     longint       due;
+    bit           paired;
   } spine_flit_t;
 
   typedef int row_list_t [$];
@@ -128,6 +131,7 @@ package dfly_tb_pkg;
   } route_t;
 
   localparam int CHAINS = 37;
+  localparam longint NEVER = 64'd1 << 40;
 
   // A shared record reaches every table within SHARE_LATEST cycles of its head at the pins, because the row
   // takes the tiles' offers in turn. It may never be shared when the same tile takes a newer record within
@@ -173,6 +177,16 @@ package dfly_tb_pkg;
     logic                 s_axi_awready;
     logic                 s_axi_wready;
     logic                 s_axi_arready;
+    logic [TILES-1:0]     port_in_rx_ready;
+    logic [TILES-1:0]     port_out_tx_ready;
+    logic [COLS-1:0]      spine_out_tx_ready;
+    logic [TILES-1:0]     spine_in_rx_ready;
+
+    // the same readies one edge earlier, as a partner registers them
+    logic [TILES-1:0]     last_port_in_rx_ready;
+    logic [TILES-1:0]     last_port_out_tx_ready;
+    logic [COLS-1:0]      last_spine_out_tx_ready;
+    logic [TILES-1:0]     last_spine_in_rx_ready;
 
     // run control
     int     errors;
@@ -184,7 +198,19 @@ package dfly_tb_pkg;
     longint reset_assert;
     longint reset_release;
     longint live_from;
-    int     partner_late;
+
+    // first cycle out of reset of each link partner and spine column, planned ones set before the release
+    longint link_in_from [TILES];
+    longint link_out_from [TILES];
+    longint column_from [COLS];
+    longint spine_from [TILES];
+    bit     release_planned;
+
+    // CONTROL.ENABLE writes since the last core reset, each in effect from some cycle in [lo, hi]
+    longint enable_lo [$];
+    longint enable_hi [$];
+    bit     enable_value [$];
+    logic [31:0] register_control;
 
     // configuration mirror
     int n_entries;
@@ -210,6 +236,8 @@ package dfly_tb_pkg;
     int          record_router [$];
     logic [47:0] record_levels [$];
     bit          record_replaceable [$];
+    bit          record_spine [$];
+    bit          record_dropped [$];
     int          records_of_router [16][$];
     int          last_record_of_tile [TILES];
 
@@ -220,6 +248,7 @@ package dfly_tb_pkg;
     longint   in_credit_total [TILES][VCS];
     longint   in_credit_ring [TILES][VCS][8];
     longint   in_departed [TILES][VCS];
+    longint   in_departed_ring [TILES][VCS][8];
     int       in_mode [TILES];
     int       in_rate;
     bit       in_atomic;
@@ -254,6 +283,8 @@ package dfly_tb_pkg;
     int       spine_mode [TILES];
     int       spine_rate;
     int       spine_round [TILES];
+    longint   pair_cycle [TILES];
+    int       spine_records;
 
     // link receivers on port_out
     int     link_owed [TILES][VCS];
@@ -262,7 +293,8 @@ package dfly_tb_pkg;
     longint link_credit_ring [TILES][VCS][8];
     longint link_received [TILES][VCS];
     int     link_drain_rate;
-    bit     link_hold;
+    int     link_cap;
+    int     spine_cap;
     int     egress_free [TILES];
     longint egress_free_since [TILES];
 
@@ -304,6 +336,10 @@ package dfly_tb_pkg;
     logic [TILES-1:0]     next_spine_in_valid;
     logic [TILES*128-1:0] next_spine_in_flit;
     logic [TILES*8-1:0]   next_spine_in_side;
+    logic [TILES-1:0]     next_port_in_tx_ready;
+    logic [TILES-1:0]     next_port_out_rx_ready;
+    logic [COLS-1:0]      next_spine_out_rx_ready;
+    logic [TILES-1:0]     next_spine_in_tx_ready;
 
     // register values and rows left behind by a change of the own router
     logic [31:0] register_router;
@@ -456,6 +492,7 @@ package dfly_tb_pkg;
         flit.query = query;
         flit.vector = -1;
         flit.drop = drop;
+        flit.pair_spine = 1'b0;
         send_queue[tile][vc].push_back(flit);
       end
       return packet;
@@ -488,15 +525,21 @@ package dfly_tb_pkg;
       flit.query = -1;
       flit.vector = vector;
       flit.drop = 1'b0;
+      flit.pair_spine = 1'b0;
       send_queue[tile][side[1:0]].push_back(flit);
     endfunction
 
-    function void push_spine_packet(int tile, int vc, int length);
+    // Heads from the spine name a sender outside the group unless fields are given, so that they carry no
+    // merge record.
+    function void push_spine_packet(int tile, int vc, int length, logic [87:0] fields = '0, bit paired = 1'b0);
       spine_flit_t flit;
       for (int i = 0; i < length; i++) begin
         flit.flit = {random32(), random32(), random32(), random32()};
+        if (i == 0 && fields != '0) flit.flit[87:0] = fields;
+        else if (i == 0) flit.flit[F_SRC_GROUP +: 8] = 8'(other_group(cfg_group));
         flit.side = {4'(random32()), (i == length - 1), (i == 0), 2'(vc)};
         flit.due = 0;
+        flit.paired = paired && i == 0;
         spine_queue[tile][vc].push_back(flit);
       end
     endfunction
@@ -677,8 +720,9 @@ package dfly_tb_pkg;
       end
       for (int i = records_of_router[router].size() - 1; i >= 0; i--) begin
         index = records_of_router[router][i];
+        if (record_dropped[index]) continue;
         shared_sure = !record_replaceable[index] && (record_pins[index] + SHARE_REPLACE < cycle);
-        if (record_tile[index] == tile && record_pins[index] + 2 <= seen) begin
+        if (record_tile[index] == tile && !record_spine[index] && record_pins[index] + 2 <= seen) begin
           certain_any = 1'b1;
           if (record_pins[index] + 2 > latest_certain) latest_certain = record_pins[index] + 2;
         end
@@ -697,8 +741,10 @@ package dfly_tb_pkg;
       end
       for (int i = records_of_router[router].size() - 1; i >= 0; i--) begin
         index = records_of_router[router][i];
+        if (record_dropped[index]) continue;
         if (record_pins[index] + SHARE_LATEST < latest_certain) break;
-        if (record_tile[index] == tile && record_pins[index] + 2 <= seen && record_pins[index] + 2 >= latest_certain)
+        if (record_tile[index] == tile && !record_spine[index] && record_pins[index] + 2 <= seen &&
+            record_pins[index] + 2 >= latest_certain)
           mask |= fade_path(record_levels[index][3*link +: 3], record_pins[index] + 2, record_pins[index] + 2,
                             pins + 3);
         if (record_pins[index] + 3 <= seen && record_pins[index] + SHARE_LATEST >= latest_certain)
@@ -716,6 +762,7 @@ package dfly_tb_pkg;
       if (address == A_ROUTER) value = register_router;
       else if (address == A_BIAS) value = register_bias;
       else if (address == A_FADE) value = register_fade;
+      else if (address == A_CONTROL) value = register_control;
       else if (address >= A_LOCAL_PORT && address < A_LOCAL_PORT + 12'(4 * n_routers))
         value = register_local[(address - A_LOCAL_PORT) / 4];
       else if (address >= A_GLOBAL_PORT && address < A_GLOBAL_PORT + 12'h40)
@@ -744,6 +791,11 @@ package dfly_tb_pkg;
         fade_lo.push_back(early);
         fade_hi.push_back(late);
         fade_value.push_back(register_fade);
+      end else if (address == A_CONTROL) begin
+        register_control = value & 32'h1;
+        enable_lo.push_back(early);
+        enable_hi.push_back(late);
+        enable_value.push_back(register_control[0]);
       end else if (address < A_GLOBAL_PORT) begin
         register_local[(address - A_LOCAL_PORT) / 4] = value & 32'h3F;
         cfg_local_port[(address - A_LOCAL_PORT) / 4] = value & 32'h3F;
@@ -751,6 +803,35 @@ package dfly_tb_pkg;
         register_global[(address - A_GLOBAL_PORT) / 4] = value & 32'h3F;
         cfg_global_port[(address - A_GLOBAL_PORT) / 4] = value & 32'h3F;
       end
+    endfunction
+
+    // A write of CONTROL.ENABLE acts on the credit pins within eight cycles of its window.
+    function bit enable_possible(longint at);
+      bit possible;
+      possible = 1'b0;
+      for (int i = 0; i < enable_value.size(); i++) begin
+        if (enable_lo[i] >= at) break;
+        if (enable_value[i]) possible = 1'b1;
+        else if (at > enable_hi[i] + 8) possible = 1'b0;
+      end
+      return possible;
+    endfunction
+
+    function bit enable_sure(longint at);
+      int last;
+      last = -1;
+      for (int i = 0; i < enable_value.size(); i++) begin
+        if (enable_lo[i] < at) last = i;
+      end
+      return last >= 0 && enable_value[last] && at > enable_hi[last] + 8;
+    endfunction
+
+    // no enable has been written since the last core reset
+    function bit never_enabled(longint at);
+      for (int i = 0; i < enable_value.size(); i++) begin
+        if (enable_value[i] && enable_lo[i] < at) return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // 1 Valiant, 0 minimal, -1 either, over every pair of possible levels
@@ -801,10 +882,47 @@ package dfly_tb_pkg;
         record_router.push_back(src_router);
         record_levels.push_back(flit.flit[47:0]);
         record_replaceable.push_back(1'b0);
+        record_spine.push_back(1'b0);
+        record_dropped.push_back(1'b0);
         records_of_router[src_router].push_back(index);
         last_record_of_tile[tile] = index;
       end
       return flit;
+    endfunction
+
+    // A head at spine_in from another router of the group is offered in the second cycle after the pins,
+    // one cycle earlier than an ingress head at the pins in the same cycle. It is kept here under the pins
+    // cycle of an ingress head with the same offer, so that both kinds share the timing of the table model.
+    // An ingress record offered in the same cycle at the same tile wins and the spine record is dropped.
+    function void spine_record(int tile, logic [127:0] flit, longint pins);
+      int src_router;
+      int src_group;
+      int index;
+      int last;
+      longint offer;
+      bit dropped;
+      src_router = flit[F_SRC_ROUTER +: 4];
+      src_group = flit[F_SRC_GROUP +: 8];
+      if (src_group != cfg_group || src_router == cfg_router || src_router >= n_routers) return;
+      offer = pins - 1;
+      index = record_pins.size();
+      last = last_record_of_tile[tile];
+      dropped = last >= 0 && !record_spine[last] && record_pins[last] == offer;
+      if (!dropped && last >= 0 && record_pins[last] > offer) begin
+        record_replaceable.push_back(record_pins[last] <= offer + SHARE_REPLACE);
+      end else begin
+        if (!dropped && last >= 0 && record_pins[last] + SHARE_REPLACE >= offer) record_replaceable[last] = 1'b1;
+        record_replaceable.push_back(dropped);
+        if (!dropped) last_record_of_tile[tile] = index;
+      end
+      record_pins.push_back(offer);
+      record_tile.push_back(tile);
+      record_router.push_back(src_router);
+      record_levels.push_back(flit[47:0]);
+      record_spine.push_back(1'b1);
+      record_dropped.push_back(dropped);
+      records_of_router[src_router].push_back(index);
+      spine_records++;
     endfunction
 
     function bit same_route(route_t a, route_t b);
@@ -1045,7 +1163,7 @@ package dfly_tb_pkg;
       end
     endfunction
 
-    // reset of every link and spine model with the row
+    // reset of every link partner and spine column with the row
     function void reset_models();
       for (int t = 0; t < TILES; t++) begin
         for (int v = 0; v < VCS; v++) begin
@@ -1063,6 +1181,7 @@ package dfly_tb_pkg;
           link_received[t][v] = 0;
           for (int i = 0; i < 8; i++) begin
             in_credit_ring[t][v][i] = 0;
+            in_departed_ring[t][v][i] = 0;
             link_credit_ring[t][v][i] = 0;
           end
         end
@@ -1070,13 +1189,18 @@ package dfly_tb_pkg;
         in_current_vc[t] = -1;
         lfsr[t] = lfsr_seed(t);
         last_record_of_tile[t] = -1;
-      egress_free[t] = 0;
+        egress_free[t] = 0;
         egress_free_since[t] = 0;
         stay_count[t] = 0;
         rule1_new[t] = 0;
+        pair_cycle[t] = -1;
+        link_in_from[t] = NEVER;
+        link_out_from[t] = NEVER;
+        spine_from[t] = NEVER;
         for (int e = 0; e < EVENTS; e++) event_count[t][e] = 0;
       end
       for (int c = 0; c < COLS; c++) begin
+        column_from[c] = NEVER;
         for (int v = 0; v < VCS; v++) begin
           spine_owed[c][v] = 0;
           spine_credit_sent[c][v] = 0;
@@ -1084,15 +1208,21 @@ package dfly_tb_pkg;
           spine_owned[c][v] = 1'b0;
         end
       end
+      release_planned = 1'b0;
       record_pins.delete();
       record_tile.delete();
       record_router.delete();
       record_levels.delete();
       record_replaceable.delete();
+      record_spine.delete();
+      record_dropped.delete();
       for (int r = 0; r < 16; r++) records_of_router[r].delete();
       fade_lo.delete();
       fade_hi.delete();
       fade_value.delete();
+      enable_lo.delete();
+      enable_hi.delete();
+      enable_value.delete();
       left_row_router.delete();
       left_row_early.delete();
       left_row_late.delete();
@@ -1103,6 +1233,7 @@ package dfly_tb_pkg;
       register_router = 0;
       register_bias = 0;
       register_fade = FADE_RESET;
+      register_control = 0;
       for (int i = 0; i < 16; i++) begin
         cfg_local_port[i] = 0;
         cfg_global_port[i] = 0;
@@ -1111,17 +1242,24 @@ package dfly_tb_pkg;
       end
     endfunction
 
-    // The link and spine partners leave reset with the row, in cycle R + 4, so that their first credits
-    // meet logic that is out of reset.
+    // Partners and spine columns leave reset with the row's core logic in cycle R + 4, unless the run has
+    // planned other cycles for them. Each then waits for the ready bits.
     function void start_models(longint first);
       live_from = first;
       for (int t = 0; t < TILES; t++) begin
+        if (!release_planned) begin
+          link_in_from[t] = first;
+          link_out_from[t] = first;
+          spine_from[t] = first;
+        end
         for (int v = 0; v < VCS; v++) link_owed[t][v] = LINK_DEPTH;
         egress_free_since[t] = first;
       end
       for (int c = 0; c < COLS; c++) begin
+        if (!release_planned) column_from[c] = first;
         for (int v = 0; v < VCS; v++) spine_owed[c][v] = spine_depth;
       end
+      release_planned = 1'b0;
       fade_lo.push_back(first);
       fade_hi.push_back(first);
       fade_value.push_back(int'(FADE_RESET));
@@ -1137,39 +1275,113 @@ package dfly_tb_pkg;
         fail("AXI ready high while the core logic is in reset");
     endfunction
 
+    // The row's ready outputs are low from the time its reset reaches the units until cycle R + 4 and high
+    // from cycle R + 5. The reset group resets every partner and spine column with the row, so a ready that
+    // falls while the far end is out of reset means the row was reset alone.
+    function void check_readies(longint cycle);
+      logic [4*TILES-1:0] readies;
+      longint release_at;
+      readies = {port_in_rx_ready, port_out_tx_ready, spine_out_tx_ready, spine_in_rx_ready};
+      release_at = reset_release;
+      if (cycle >= reset_assert + 6 && (release_at < 0 || cycle <= release_at + 4) && readies != '0)
+        fail($sformatf("ready outputs %h in reset, %s", readies,
+                       (release_at < 0) ? "before the release" : $sformatf("in cycle R + %0d", cycle - release_at)));
+      if (release_at >= 0 && cycle >= release_at + 5 && readies != '1)
+        fail($sformatf("ready outputs %h in cycle R + %0d, all are high from R + 5", readies, cycle - release_at));
+      for (int t = 0; t < TILES; t++) begin
+        if (last_port_in_rx_ready[t] && !port_in_rx_ready[t] && link_in_from[t] < cycle)
+          fail($sformatf("port_in_rx_ready %0d fell while the link partner was out of reset", t));
+        if (last_port_out_tx_ready[t] && !port_out_tx_ready[t] && link_out_from[t] < cycle)
+          fail($sformatf("port_out_tx_ready %0d fell while the link partner was out of reset", t));
+        if (last_spine_in_rx_ready[t] && !spine_in_rx_ready[t] && spine_from[t] < cycle)
+          fail($sformatf("spine_in_rx_ready %0d fell while the spine held %0d credits out of reset", t,
+                         spine_credit[t][0] + spine_credit[t][1] + spine_credit[t][2] + spine_credit[t][3]));
+      end
+      for (int c = 0; c < COLS; c++) begin
+        if (last_spine_out_tx_ready[c] && !spine_out_tx_ready[c] && column_from[c] < cycle)
+          fail($sformatf("spine_out_tx_ready %0d fell while the spine column was out of reset", c));
+      end
+    endfunction
+
+    function void remember_readies();
+      last_port_in_rx_ready = port_in_rx_ready;
+      last_port_out_tx_ready = port_out_tx_ready;
+      last_spine_out_tx_ready = spine_out_tx_ready;
+      last_spine_in_rx_ready = spine_in_rx_ready;
+    endfunction
+
+    // A far end takes a credit only while it is out of reset and the row's ready of the same cycle is high,
+    // because the ready and the credits pass the same number of registers. It takes a flit only while its
+    // own ready was high in the cycle before. The row must send nothing that a far end has to ignore.
     function void observe(longint cycle);
       int level;
+      int transit;
+      longint owed;
+      bit credit;
       for (int c = 0; c < COLS; c++) begin
+        if (spine_out_valid[c] && cycle <= column_from[c])
+          fail($sformatf("column %0d: flit at spine_out while spine_out_rx_ready was low", c));
         if (spine_out_valid[c]) check_spine_out(cycle, c);
       end
+      if (never_enabled(cycle) && (spine_out_valid != '0 || port_out_valid != '0))
+        fail("a flit left the row before CONTROL.ENABLE was first set after the reset");
 
       for (int t = 0; t < TILES; t++) begin
         for (int v = 0; v < VCS; v++) begin
-          if (port_in_credit[t*VCS + v]) begin
-            in_credit[t][v]++;
+
+          // ingress credits to the link partner
+          credit = port_in_credit[t*VCS + v];
+          owed = LINK_DEPTH + in_departed_ring[t][v][(cycle - 6) % 8] - in_credit_total[t][v];
+          if (credit) begin
+            if (cycle <= link_in_from[t])
+              fail($sformatf("port_in %0d VC %0d: credit while port_in_tx_ready was low", t, v));
+            else if (!port_in_rx_ready[t])
+              fail($sformatf("port_in %0d VC %0d: credit while port_in_rx_ready is low", t, v));
+            else if (!enable_possible(cycle))
+              fail($sformatf("port_in %0d VC %0d: credit while CONTROL.ENABLE is clear", t, v));
+            else in_credit[t][v]++;
             in_credit_total[t][v]++;
             if (in_credit[t][v] > LINK_DEPTH)
               fail($sformatf("port_in %0d VC %0d: sender holds %0d credits", t, v, in_credit[t][v]));
+          end else if (owed > 0 && enable_sure(cycle) && cycle > link_in_from[t] + 4 && cycle >= live_from + 8) begin
+            fail($sformatf("port_in %0d VC %0d: %0d credits owed and none returned", t, v, owed));
           end
           in_credit_ring[t][v][cycle % 8] = in_credit_total[t][v];
           if (cycle >= live_from + 4 && in_credit_ring[t][v][(cycle - 4) % 8] > LINK_DEPTH + in_departed[t][v])
             fail($sformatf("port_in %0d VC %0d: %0d credits returned for %0d departed flits", t, v,
                            in_credit_ring[t][v][(cycle - 4) % 8], in_departed[t][v]));
+          in_departed_ring[t][v][cycle % 8] = in_departed[t][v];
 
-          if (spine_in_credit[t*VCS + v]) begin
-            spine_credit[t][v]++;
+          // link partner credits forwarded to the spine
+          credit = spine_in_credit[t*VCS + v];
+          owed = link_credit_ring[t][v][(cycle - 5) % 8] - spine_credit_total[t][v];
+          if (credit) begin
+            if (cycle <= spine_from[t])
+              fail($sformatf("spine_in %0d VC %0d: credit while spine_in_tx_ready was low", t, v));
+            else if (!spine_in_rx_ready[t])
+              fail($sformatf("spine_in %0d VC %0d: credit while spine_in_rx_ready is low", t, v));
+            else if (!enable_possible(cycle))
+              fail($sformatf("spine_in %0d VC %0d: credit forwarded while CONTROL.ENABLE is clear", t, v));
+            else spine_credit[t][v]++;
             spine_credit_total[t][v]++;
-            if (spine_credit[t][v] > LINK_DEPTH)
-              fail($sformatf("spine_in %0d VC %0d: sender holds %0d credits", t, v, spine_credit[t][v]));
+          end else if (owed > 0 && enable_sure(cycle) && cycle > spine_from[t] + 4 && cycle >= live_from + 8) begin
+            fail($sformatf("spine_in_credit %0d VC %0d: %0d partner credits not forwarded", t, v, owed));
           end
           if (cycle >= live_from + 1 && spine_credit_total[t][v] > link_credit_ring[t][v][(cycle - 1) % 8])
             fail($sformatf("spine_in_credit %0d VC %0d: more credits forwarded than port_out_credit gave", t, v));
-          if (cycle >= live_from + 4 && spine_credit_total[t][v] < link_credit_ring[t][v][(cycle - 4) % 8])
-            fail($sformatf("spine_in_credit %0d VC %0d: port_out_credit not forwarded within three cycles", t, v));
+
+          // the spine holds no more credits than the link partner has slots behind them
+          transit = 0;
+          foreach (egress_queue[t][i]) transit += egress_queue[t][i].side[1:0] == 2'(v);
+          if (spine_credit[t][v] + transit + link_fill[t][v] + link_owed[t][v] > LINK_DEPTH)
+            fail($sformatf("spine to tile %0d VC %0d holds %0d credits, with %0d flits on the way and %0d slots of the partner taken or owed",
+                           t, v, spine_credit[t][v], transit, link_fill[t][v] + link_owed[t][v]));
         end
 
+        if (port_out_valid[t] && cycle <= link_out_from[t])
+          fail($sformatf("port_out %0d: flit while port_out_rx_ready was low", t));
         check_port_out(cycle, t);
-      egress_free[t] = 0;
+        egress_free[t] = 0;
         for (int v = 0; v < VCS; v++) egress_free[t] += int'(link_credit_sent[t][v] - link_received[t][v]);
         if (cycle >= egress_free_since[t] + 8) begin
           level = egress_level(egress_free[t]);
@@ -1345,6 +1557,12 @@ package dfly_tb_pkg;
       ingress_flit_t flit;
       next_port_in_valid[tile] = 1'b0;
       if (in_mode[tile] != MODE_OFF) refill_sender(cycle, tile);
+
+      // no credits and no flits while the ingress ready, registered here, is low
+      if (cycle <= link_in_from[tile] || !port_in_rx_ready[tile]) begin
+        for (int v = 0; v < VCS; v++) in_credit[tile][v] = 0;
+        return;
+      end
       if (in_rate < 100 && !chance(in_rate)) return;
       vc = -1;
       if (in_atomic && in_current_vc[tile] >= 0) begin
@@ -1377,6 +1595,7 @@ package dfly_tb_pkg;
         expect_queue[tile][vc].push_back(flit);
       end
       if (flit.query >= 0) explicit_sent++;
+      if (flit.pair_spine) pair_cycle[tile] = cycle + 1;
       sent_flits++;
       in_current_vc[tile] = flit.side[3] ? -1 : vc;
       next_port_in_valid[tile] = 1'b1;
@@ -1390,11 +1609,23 @@ package dfly_tb_pkg;
       int queued;
       spine_flit_t flit;
       next_spine_in_valid[tile] = 1'b0;
+      if (cycle <= spine_from[tile] || !spine_in_rx_ready[tile]) begin
+        for (int v = 0; v < VCS; v++) spine_credit[tile][v] = 0;
+        return;
+      end
       queued = 0;
       for (int v = 0; v < VCS; v++) queued += spine_queue[tile][v].size();
       if (spine_mode[tile] == MODE_WORKLOAD && queued < 24)
         push_spine_packet(tile, (spine_round[tile] + 1) % VCS, 4 + below(13));
-      if (spine_mode[tile] == MODE_RANDOM && queued < 8) push_spine_packet(tile, below(VCS), 1 + below(5));
+      if (spine_mode[tile] == MODE_RANDOM && queued < 8) begin
+        if (chance(20)) push_spine_packet(tile, below(VCS), 1 + below(5), neighbour_head(PH_MIN, 0));
+        else push_spine_packet(tile, below(VCS), 1 + below(5));
+      end
+      if (pair_cycle[tile] >= 0 && cycle > pair_cycle[tile]) begin
+        fail($sformatf("bench: the spine head paired with tile %0d's ingress head missed cycle %0d", tile,
+                       pair_cycle[tile]));
+        pair_cycle[tile] = -1;
+      end
       if (spine_rate < 100 && !chance(spine_rate)) return;
       vc = -1;
       for (int i = 1; i <= VCS; i++) begin
@@ -1405,9 +1636,12 @@ package dfly_tb_pkg;
         end
       end
       if (vc < 0) return;
+      if (spine_queue[tile][vc][0].paired && cycle != pair_cycle[tile]) return;
+      if (spine_queue[tile][vc][0].paired) pair_cycle[tile] = -1;
       spine_round[tile] = vc;
       flit = spine_queue[tile][vc].pop_front();
       flit.due = cycle + EGRESS_DELAY;
+      if (flit.side[2]) spine_record(tile, flit.flit, cycle);
       spine_credit[tile][vc]--;
       egress_queue[tile].push_back(flit);
       next_spine_in_valid[tile] = 1'b1;
@@ -1424,8 +1658,11 @@ package dfly_tb_pkg;
             link_fill[t][v]--;
             link_owed[t][v]++;
           end
+
+          // the partner returns credits while the egress ready, registered here, is high
           next_port_out_credit[t*VCS + v] = 1'b0;
-          if (link_owed[t][v] > 0 && !link_hold) begin
+          if (link_owed[t][v] > 0 && cycle >= link_out_from[t] && port_out_tx_ready[t] &&
+              (link_cap < 0 || link_credit_sent[t][v] < link_cap)) begin
             link_owed[t][v]--;
             link_credit_sent[t][v]++;
             next_port_out_credit[t*VCS + v] = 1'b1;
@@ -1438,7 +1675,8 @@ package dfly_tb_pkg;
         for (int v = 0; v < VCS; v++) begin
           if (spine_hold_rate > 0 && chance(8)) spine_hold[c][v] = chance(spine_hold_rate);
           next_spine_out_credit[c*VCS + v] = 1'b0;
-          if (spine_owed[c][v] > 0 && !spine_hold[c][v]) begin
+          if (spine_owed[c][v] > 0 && !spine_hold[c][v] && cycle >= column_from[c] && spine_out_tx_ready[c] &&
+              (spine_cap < 0 || spine_credit_sent[c][v] < spine_cap)) begin
             spine_owed[c][v]--;
             spine_credit_sent[c][v]++;
             next_spine_out_credit[c*VCS + v] = 1'b1;
@@ -1452,6 +1690,16 @@ package dfly_tb_pkg;
       next_port_out_credit = '0;
       next_spine_out_credit = '0;
       next_spine_in_valid = '0;
+    endfunction
+
+    // each far end raises its ready in its first cycle out of reset
+    function void drive_readies(longint cycle);
+      for (int t = 0; t < TILES; t++) begin
+        next_port_in_tx_ready[t] = cycle >= link_in_from[t];
+        next_port_out_rx_ready[t] = cycle >= link_out_from[t];
+        next_spine_in_tx_ready[t] = cycle >= spine_from[t];
+      end
+      for (int c = 0; c < COLS; c++) next_spine_out_rx_ready[c] = cycle >= column_from[c];
     endfunction
 
     // link and spine models, one step per core_clk edge
@@ -1545,6 +1793,7 @@ package dfly_tb_pkg;
       flit.query = -1;
       flit.vector = -1;
       flit.drop = 1'b1;
+      flit.pair_spine = 1'b0;
       return flit;
     endfunction
 

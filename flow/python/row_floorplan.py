@@ -11,10 +11,14 @@ import pins
 
 TILES = 8
 # packed buses of the row's ports, by width per tile or column
-LINK_IN = {"port_in_valid": 1, "port_in_flit": 128, "port_in_side": 8, "port_in_credit": 4}
-LINK_OUT = {"port_out_valid": 1, "port_out_flit": 128, "port_out_side": 8, "port_out_credit": 4}
-SPINE_OUT = {"spine_out_valid": 1, "spine_out_flit": 128, "spine_out_side": 8, "spine_out_row": 3, "spine_out_credit": 4}
-SPINE_IN = {"spine_in_valid": 1, "spine_in_flit": 128, "spine_in_side": 8, "spine_in_credit": 4}
+LINK_IN = {"port_in_valid": 1, "port_in_flit": 128, "port_in_side": 8, "port_in_credit": 4, "port_in_tx_ready": 1,
+           "port_in_rx_ready": 1}
+LINK_OUT = {"port_out_valid": 1, "port_out_flit": 128, "port_out_side": 8, "port_out_credit": 4, "port_out_tx_ready": 1,
+            "port_out_rx_ready": 1}
+SPINE_OUT = {"spine_out_valid": 1, "spine_out_flit": 128, "spine_out_side": 8, "spine_out_row": 3, "spine_out_credit": 4,
+             "spine_out_tx_ready": 1, "spine_out_rx_ready": 1}
+SPINE_IN = {"spine_in_valid": 1, "spine_in_flit": 128, "spine_in_side": 8, "spine_in_credit": 4, "spine_in_tx_ready": 1,
+            "spine_in_rx_ready": 1}
 WEST = ["glv_in*", "glv_out*", "s_axi_*", "axi_clk", "core_rst_n", "axi_rst_n", "scan_en", "scan_in*", "scan_out*"]
 
 # strip regions: name, span, instance names (odb escapes the brackets of generate blocks)

@@ -11,8 +11,8 @@ import pins
 # edge, span as a share of the width, pin groups; the north edge runs west to east in the order
 # of the partners in the row top
 PLAN = [
-    ("south", 0.0, 0.5, [["port_in_valid", "port_in_flit*", "port_in_side*", "port_in_credit*"]]),
-    ("south", 0.5, 1.0, [["port_out_valid", "port_out_flit*", "port_out_side*", "port_out_credit*"]]),
+    ("south", 0.0, 0.5, [["port_in_valid", "port_in_flit*", "port_in_side*", "port_in_credit*", "port_in_*_ready"]]),
+    ("south", 0.5, 1.0, [["port_out_valid", "port_out_flit*", "port_out_side*", "port_out_credit*", "port_out_*_ready"]]),
     ("north", 0.0, 1.0, [
         ["scan_en", "scan_in*", "scan_out*", "core_rst_n", "tile_index*", "cfg_*", "glv_in*", "glv_out*", "evt_*"],
         ["req_*", "gnt_*", "merge_*"],

@@ -138,13 +138,28 @@ def test_row_merge_round_robin_and_replacement():
     merge = RowMerge()
     first, second, newer = MergeRecord(1, row_of(1)), MergeRecord(2, row_of(2)), MergeRecord(3, row_of(3))
     assert merge.cycle({0: first, 5: second}) == (None, None)
-    shared, taken = merge.cycle({5: newer})
+    # both offers are seen, tile 0 is chosen for the next cycle
+    assert merge.cycle({5: newer}) == (None, None)
+    shared, taken = merge.cycle({})
     assert (shared, taken) == (None, 0)
     shared, taken = merge.cycle({})
     assert (shared, taken) == (first, 5)
     shared, taken = merge.cycle({})
     assert (shared, taken) == (newer, None)
     assert merge.cycle({}) == (None, None)
+
+
+def test_row_merge_passes_over_the_tile_just_acknowledged():
+    merge = RowMerge()
+    records = [MergeRecord(1, row_of(level)) for level in range(4)]
+    merge.cycle({2: records[0]})
+    merge.cycle({})
+    assert merge.cycle({2: records[1]}) == (None, 2)
+    # tile 2 offers again at once, but is taken only two cycles after its last take
+    assert merge.cycle({}) == (records[0], None)
+    assert merge.cycle({}) == (None, None)
+    assert merge.cycle({}) == (None, 2)
+    assert merge.cycle({}) == (records[1], None)
 
 
 def head_from(router, level, group=0):
@@ -172,14 +187,15 @@ def test_merge_record_only_for_other_routers_of_the_group(sizes):
 def test_ingress_record_timing(sizes):
     row = RowTables(sizes, 0, 0)
     heard = cycles_until_heard(row, 1, 7, ingress={3: head_from(1, 7)})
-    assert heard == [5, 5, 5, 2, 5, 5, 5, 5]
+    assert heard == [6, 6, 6, 2, 6, 6, 6, 6]
 
 
 def test_spine_record_timing(sizes):
-    # offered in cycle 2, on merge_in in cycle 3, written at the end of cycle 4
+    # offered in cycle 2, chosen then, taken in cycle 3, on merge_in in cycle 4,
+    # written at the end of cycle 5
     row = RowTables(sizes, 0, 0)
     heard = cycles_until_heard(row, 2, 6, spine={6: head_from(2, 6)})
-    assert heard == [4] * 8
+    assert heard == [5] * 8
 
 
 def test_spine_record_needs_a_router_of_the_group(sizes):
@@ -201,9 +217,10 @@ def test_ingress_record_wins_the_tiles_offer(sizes):
     assert row.dropped == [(3, 2, MergeRecord(4, row_of(0)))]
 
 
-def test_offers_one_cycle_apart_both_arrive(sizes):
+def test_offers_two_cycles_apart_both_arrive(sizes):
     row = RowTables(sizes, 0, 0)
     row.cycle(ingress={2: head_from(1, 7)})
+    row.cycle()
     row.cycle()
     row.cycle(spine={2: head_from(4, 0)})
     for _ in range(20):
@@ -212,15 +229,28 @@ def test_offers_one_cycle_apart_both_arrive(sizes):
     assert row.dropped == []
 
 
+def test_offer_replaced_before_it_is_taken(sizes):
+    # the take is chosen a cycle ahead, so a record replaced one cycle after it
+    # is offered is never taken, and the newer one reaches every table
+    row = RowTables(sizes, 0, 0)
+    row.cycle(ingress={2: head_from(1, 7)})
+    row.cycle()
+    row.cycle(spine={2: head_from(4, 0)})
+    for _ in range(20):
+        row.cycle()
+    assert all(table.row(4) == row_of(0) for table in row.tables)
+    assert all(table.row(1) != row_of(7) for tile, table in enumerate(row.tables) if tile != 2)
+
+
 def test_eight_offers_in_one_cycle(sizes):
     # the pointer takes one a cycle, so the last is written seven cycles after the first
     row = RowTables(sizes, 0, 0)
     spine = {tile: head_from(1 + tile % (sizes.routers - 1), tile % 8) for tile in range(8)}
     row.cycle(spine=spine)
-    written = [row.cycle() for _ in range(12)]
-    assert written[:3] == [None] * 3
-    assert [record.levels[0] for record in written[3:11]] == list(range(8))
-    assert written[11] is None
+    written = [row.cycle() for _ in range(13)]
+    assert written[:4] == [None] * 4
+    assert [record.levels[0] for record in written[4:12]] == list(range(8))
+    assert written[12] is None
 
 
 def test_every_offered_record_is_written_within_twelve_cycles(sizes):
