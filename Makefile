@@ -73,16 +73,17 @@ $(tile)/floorplan.odb: $(tile)/synth.v $(tile)/floorplan.stamp
 	env $(call level_env,dfly_tile) $(dfly_tile_floorplan) IN_ODB=$(@D)/2_3_macros.odb OUT_ODB=$@ \
 	  $(openroad) -log $(@D)/2_4_pdn.log flow/openroad/tile_pdn.tcl > /dev/null
 
-# tile views for the row: abstract LEF, and Liberty one corner a session
+# tile views for the row from the routed tile: abstract LEF, netlist, and Liberty and SPEF one corner a session
 .PHONY: flow-views-tile
 flow-views-tile: $(views)/dfly_tile_SS.lib
 
-$(views)/dfly_tile_SS.lib: $(tile)/place.odb flow/openroad/abstract.tcl constraints/dfly_tile.abstract.sdc \
-  constraints/dfly_tile.ports.sdc
+$(views)/dfly_tile_SS.lib: $(tile)/final.odb $(common_inputs) flow/openroad/abstract.tcl \
+  constraints/dfly_tile.abstract.sdc constraints/dfly_tile.ports.sdc
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	  env $(call level_env,dfly_tile) CORNER=$$corner SDC=constraints/dfly_tile.abstract.sdc IN_ODB=$< \
-	    OUT_LIB=$(@D)/dfly_tile_$$corner.lib $$([ $$corner = SS ] && echo OUT_LEF=$(@D)/dfly_tile.lef) \
+	    OUT_LIB=$(@D)/dfly_tile_$$corner.lib OUT_SPEF=$(@D)/dfly_tile_$$corner.spef \
+	    $$([ $$corner = SS ] && echo OUT_LEF=$(@D)/dfly_tile.lef OUT_VERILOG=$(@D)/dfly_tile.v) \
 	    $(openroad) -log $(@D)/abstract_$$corner.log flow/openroad/abstract.tcl > /dev/null || exit 1; \
 	done
 
@@ -110,13 +111,13 @@ place-tile: $(tile)/place.odb
 place-row: $(row)/place.odb
 
 $(flow_dir)/%/global.stamp: FORCE
-	@STAMP_VALUES="$($*_place)" $(stamp) $@ $(call global_inputs,$*)
+	@STAMP_VALUES="$($*_global)" $(stamp) $@ $(call global_inputs,$*)
 
 $(flow_dir)/%/detail.stamp: FORCE
 	@STAMP_VALUES="$($*_place)" $(stamp) $@ $(call detail_inputs,$*)
 
 $(flow_dir)/%/3_1_global.odb: $(flow_dir)/%/floorplan.odb $(flow_dir)/%/global.stamp
-	env $(call level_env,$*) $($*_place) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
+	env $(call level_env,$*) $($*_global) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
 	  $(openroad) -log $(@D)/3_1_global.log flow/openroad/global_place.tcl > /dev/null
 
 $(flow_dir)/%/place.odb: $(flow_dir)/%/3_1_global.odb $(flow_dir)/%/detail.stamp
@@ -131,6 +132,94 @@ $(flow_dir)/%/place.odb: $(flow_dir)/%/3_1_global.odb $(flow_dir)/%/detail.stamp
 	  env $(call level_env,$*) MODE=$$mode SDC=constraints/$*.$$mode.sdc IN_ODB=$@ PATHS=20 \
 	    $(openroad) -log $(@D)/place_$$mode.rpt flow/openroad/report.tcl > /dev/null || exit 1; \
 	done
+
+# after placement: clock tree with its repair, global and detailed routing, fill, GDS and the final timing,
+# each stage saving its database and writing its figures to reports/
+.PHONY: cts-tile route-tile final-tile
+
+cts-tile: $(tile)/cts.odb
+route-tile: $(tile)/route.odb
+final-tile: $(tile)/final.gds $(views)/dfly_tile_SS.lib $(tile)/reports/final.txt
+
+kit := $(FLOW_HOME)/platforms/asap7
+post_inputs = $(common_inputs) flow/openroad/load_corners.tcl \
+  constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).ports.sdc
+
+# figures of a stage in both modes, both corners in one session: level, stage, parasitics
+stage_report = mkdir -p $(flow_dir)/$(1)/reports; \
+  for mode in func shift; do \
+    env $(call level_env,$(1)) CORNERS="SS FF" MODE=$$mode SDC=constraints/$(1).$$mode.sdc STAGE=$(2) PARASITICS=$(3) \
+      IN_ODB=$(flow_dir)/$(1)/$(2).odb OUT=$(flow_dir)/$(1)/reports/$(2)_$$mode.txt \
+      $(openroad) -log $(flow_dir)/$(1)/reports/$(2)_$$mode.log flow/openroad/stage_report.tcl > /dev/null || exit 1; \
+  done
+
+$(flow_dir)/%/cts.stamp: FORCE
+	@STAMP_VALUES="$($*_cts) $($*_setup)" $(stamp) $@ $(call post_inputs,$*) flow/openroad/cts.tcl
+
+$(flow_dir)/%/hold.stamp: FORCE
+	@STAMP_VALUES="$($*_hold) $($*_setup)" $(stamp) $@ $(call post_inputs,$*) flow/openroad/hold.tcl
+
+$(flow_dir)/%/4_1_tree.odb: $(flow_dir)/%/place.odb $(flow_dir)/%/cts.stamp
+	env $(call level_env,$*) CORNERS="SS FF" $($*_cts) $($*_setup) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
+	  $(openroad) -log $(@D)/4_1_tree.log flow/openroad/cts.tcl > /dev/null
+
+$(flow_dir)/%/cts.odb: $(flow_dir)/%/4_1_tree.odb $(flow_dir)/%/hold.stamp
+	env $(call level_env,$*) CORNERS="SS FF" $($*_hold) $($*_setup) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
+	  $(openroad) -log $(@D)/4_2_hold.log flow/openroad/hold.tcl > /dev/null
+	$(call stage_report,$*,cts,placement)
+
+$(flow_dir)/%/grt.stamp: FORCE
+	@STAMP_VALUES="$($*_route) $($*_setup) $($*_hold)" $(stamp) $@ $(call post_inputs,$*) flow/openroad/global_route.tcl
+
+$(flow_dir)/%/grt.odb: $(flow_dir)/%/cts.odb $(flow_dir)/%/grt.stamp
+	mkdir -p $(@D)/reports
+	env $(call level_env,$*) CORNERS="SS FF" $($*_route) $($*_setup) $($*_hold) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
+	  CONGESTION_REPORT=$(@D)/reports/congestion.rpt \
+	  $(openroad) -log $(@D)/5_1_grt.log flow/openroad/global_route.tcl > /dev/null
+	$(call stage_report,$*,grt,global_routing)
+	grep -E "^Total|GRT-0096|GRT-0018" $(@D)/5_1_grt.log > $(@D)/reports/grt_overflow.txt
+
+$(flow_dir)/%/route.stamp: FORCE
+	@STAMP_VALUES="$($*_route)" $(stamp) $@ flow/openroad/detail_route.tcl
+
+$(flow_dir)/%/route.odb: $(flow_dir)/%/grt.odb $(flow_dir)/%/route.stamp
+	env THREADS=$(FLOW_THREADS) $($*_route) IN_ODB=$< OUT_ODB=$@ DRC_REPORT=$(@D)/reports/route_drc.rpt \
+	  $(openroad) -log $(@D)/5_2_route.log flow/openroad/detail_route.tcl > /dev/null
+	grep -E "DRT-0199|ANT-0002|antenna" $(@D)/5_2_route.log | tail -3 > $(@D)/reports/route_drc.txt
+
+$(flow_dir)/%/final.stamp: FORCE
+	@STAMP_VALUES="$($*_finish)" $(stamp) $@ flow/openroad/finish.tcl
+
+$(flow_dir)/%/final.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/final.stamp
+	env THREADS=$(FLOW_THREADS) $($*_finish) IN_ODB=$< OUT_ODB=$@ OUT_DEF=$(@D)/final.def \
+	  $(openroad) -log $(@D)/5_3_fill.log flow/openroad/finish.tcl > /dev/null
+	env LEVEL=$* ODB=$@ OUT=$(@D)/reports $(openroad) -threads $(FLOW_THREADS) scripts/clock_layers.tcl || \
+	  echo "clock layers of $*: see $(@D)/reports/clock_layers.txt"
+
+# GDS from the DEF and the kit's cell layouts; the macro has no layout of its own
+gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(kit)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(kit)/lef/fakeregfile_128x64.lef
+gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds $(kit)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(flow_dir)/%/final.gds: $(flow_dir)/%/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(gds_lefs) --reference-dir $(@D)
+	env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def -rd in_files="$(gds_cells)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_gds.log 2>&1 || { tail -20 $(@D)/6_gds.log; rm -f $@; exit 1; }
+
+# final timing as sign-off reads it: one mode and one corner a session, on the extracted parasitics;
+# the functional session also writes the hand-off SDC
+$(tile)/reports/final.txt: $(tile)/final.odb $(views)/dfly_tile_SS.lib
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    env $(call level_env,dfly_tile) CORNER=$$corner CORNERS=$$corner MODE=$$mode SDC=constraints/dfly_tile.$$mode.sdc \
+	      STAGE=final PARASITICS=spef SPEF=$(views)/dfly_tile_CORNER.spef IN_ODB=$< \
+	      OUT=$(@D)/final_$${mode}_$$corner.txt $$([ $$mode$$corner = funcSS ] && echo OUT_SDC=$(views)/dfly_tile.sdc) \
+	      $(openroad) -log $(@D)/final_$${mode}_$$corner.log flow/openroad/stage_report.tcl > /dev/null || exit 1; \
+	  done; \
+	done
+	cat $(@D)/final_*_*.txt > $@
 
 # checks: the CI flow (tile through global placement and scan chains), the floorplan targets, and the check's own case
 .PHONY: flow-ci flow-check-tile flow-check-row flow-test-check

@@ -28,9 +28,9 @@ The plan was reviewed against the requirements before design work began, and the
    * - R3
      - Only the tile on the link from router 2 saw its saturated link (level 7), so a head at another tile read the faded level 4, scored minimal at 12 against Valiant at 15 plus bias, and went into the saturated link.
      - high
-     - The row top shares one offered merge record a cycle with all eight tiles, and each table takes two writes a cycle. Each row carries a local link to every other router of the group.
-     - testbench run ``merge``, model test of the two-write table
-     - open: bench run ``merge`` passes, but the local-link rule cannot be met (R15)
+     - The row top shares one offered merge record a cycle with all eight tiles, and each table takes two writes a cycle. The egress also offers the record of every passing head from another router of the group, so a row hears of routers whose local link ends in another row (R15).
+     - testbench run ``merge``, model tests of the two-write table and of shared local links
+     - passed: bench run ``merge``, model tests
    * - R4
      - Cycle 6 held the request wire from tile 0 (about 350 um) and the whole allocation, 967 to 1,145 ps against 943 ps, and the spine credit input above tile 0 missed its 520 ps outside delay in the same way.
      - high
@@ -101,14 +101,32 @@ The plan was reviewed against the requirements before design work began, and the
    * - R15
      - The rule that each row carries a local link to every other router needs 8 x 11 local ports and 16 global ports at 192 entries (8 x 7 and 16 at 128), more than the router's 64 ports, so most rows never hear most routers and those table entries fade to mid-scale.
      - high
-     - None within the row. Merge records must be shared between the eight rows of a router at chip level, or the table made smaller. Either changes the plan and needs its own review.
-     - integration notes, section Routing configuration
-     - open
+     - The rule is dropped. The router has one local link to each other router, shared by the rows, and every egress offers the record of a passing head from another router of the group to merge sharing (specification, section Merge sharing).
+     - testbench run ``merge`` (a spine record reaches all eight tables, a spine head from another group writes nothing, the ingress record wins a collision), ``model/tests/test_shared_links.py``
+     - passed: bench run ``merge``, model tests
    * - R16
      - Output VC ownership and spine credits are kept per column and VC, so with global, local and terminal ports mixed in one column, L0, G0 and terminal traffic on VC 0 wait on each other and the channel dependency graph closes a cycle.
      - high
-     - Every column holds ports of one kind (specification, section Route choice).
-     - model tests of the channel dependency graph with mixed and with separated columns (``model/tests/test_deadlock.py``)
+     - Every column holds ports of one kind (specification, section Route choice, and integration notes, section Routing configuration). The spine's buffer for a row, column and VC is a channel of the dependency graph.
+     - model tests of the channel dependency graph with mixed and with separated columns, with the spine buffers as channels and with a terminal port beside a global port (``model/tests/test_deadlock.py``)
      - passed
+   * - R17
+     - Row 0 was reset with the column spine while row 1 was not. The spine's counters towards row 1's egress restarted at zero with no partner credits left to return, and in the other direction the spine returned its full depth to row 1, which already held it, so row 1 could send twice the depth.
+     - high
+     - The eight rows of a router, the partners of all 64 ports and the column spine form one reset group (integration notes, section Resets).
+     - testbench spine model checks that it never holds more credits than the partner has slots and that no ready falls while the far end is out of reset, run ``core_reset``
+     - passed: bench run ``core_reset``; the check fails on a bench variant that resets the row without its spine
+   * - R18
+     - After a core reset alone the ingress returned its credits at once, and heads were routed on the cleared configuration before software had restored it, so wrong router IDs were written into passing heads.
+     - high
+     - ``CONTROL.ENABLE``, cleared by a core reset. Until software sets it, the ingress returns no credits and the egress forwards none.
+     - testbench runs ``core_reset`` (no credit and no flit before ENABLE, ENABLE cleared in traffic) and every run's start
+     - passed: bench run ``core_reset``; the checks fail on RTL variants that ignore ENABLE
+   * - R19
+     - The partner left reset three cycles before the row's egress counters and returned its first credits into a counter still in reset, so a 32-flit buffer was used as 29 until the next reset.
+     - high
+     - Every credit loop carries a ready bit from each end. A receiver returns credits only while the sender's ready is high, and a sender holds zero credits while the receiver's is low (specification, section Links and credits).
+     - ``model/murphi/credit_protocol.m`` with the runs ``credit_release`` and ``credit_ahead`` that must fail, testbench run ``core_reset`` (far ends released from 9 cycles before to 90 cycles after the row, each loop then carries exactly its depth)
+     - passed: ``make model``, bench run ``core_reset``
 
-Testbench runs are named by their ``+test`` plusarg, and ``make model`` runs the Murphi models. R15 and R16 were found after the review of the plan, by the port count and the reference model, and are kept here in the same form.
+Testbench runs are named by their ``+test`` plusarg, and ``make model`` runs the Murphi models. R15 and R16 were found after the review of the plan, by the port count and the reference model. R17 to R19 come from a second reading of the plan. All are kept here in the same form.

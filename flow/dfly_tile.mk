@@ -4,11 +4,26 @@ dfly_tile_synth = PERIOD_PS=943 FLOP_VT=L GATE_MIN_FLOPS=4 BLACKBOXES=
 # floorplan
 # Scan, port buffers and slew repair to the 80 ps limit added 35% to the cell area by placement (2528 to
 # 3422 um2 at 192 entries), before the clock tree and hold repair, so the core allows 50% growth, not 30%.
+# The band above the macros holds the buffers of the west-most north pins, and with 6.48 um the hold
+# buffers of the clock-tree stage did not fit there, which overflowed global routing over the macros.
 dfly_tile_floorplan = UTILIZATION=0.53 GROWTH=1.5 ASPECT=1.333 CORE_MARGIN=1.08 \
-  PIN_CHANNEL=4.0 MACRO_HALO=2.16 MACRO_TOP_BAND=6.48 M5_PITCH=5.4 M6_PITCH=5.4 FLOP_VT=L
+  PIN_CHANNEL=4.0 MACRO_HALO=2.16 MACRO_TOP_BAND=10.8 M5_PITCH=5.4 M6_PITCH=5.4 FLOP_VT=L
 
-# placement
-dfly_tile_place = PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 PLACE_ROUTABILITY_DRIVEN=1 \
-  REPAIR_SETUP=1 DETAIL_DISPLACEMENT= FLOP_VT=L SCAN_INVERTER=INVx1_ASAP7_75t_L \
+# placement: global, then fences, scan, repair and legalizing
+dfly_tile_global = PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 PLACE_ROUTABILITY_DRIVEN=1 FLOP_VT=L
+dfly_tile_place = REPAIR_SETUP=1 DETAIL_DISPLACEMENT= FLOP_VT=L SCAN_INVERTER=INVx1_ASAP7_75t_L \
   SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_ENABLE_FANOUT=24 \
   SCAN_CHAINS=core_clk:0,1,2,3
+
+# clock tree and its repair
+dfly_tile_cts = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_BUFFERS=BUFx4_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L MACRO_BUFFER=BUFx4_ASAP7_75t_L MACRO_BUFFER_DELAY=80 MACRO_CANDIDATES=8
+dfly_tile_setup = SETUP_MARGIN=10 REPAIR_PASSES=100
+dfly_tile_hold = HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=25 HOLD_DISPLACEMENT=1000,200
+
+# routing, signal layers M2-M6 with M1 for pin access
+dfly_tile_route = ROUTE_LAYERS=M2-M6 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ALLOW_CONGESTION=0 \
+  REPAIR_AT_GLOBAL_ROUTE=1
+
+# fill
+dfly_tile_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*

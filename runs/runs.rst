@@ -66,3 +66,53 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      -
      - 3,441.1
      - this table (26,097 cells with 6,107 buffers, utilization 48.0%, die 79.6 x 105.6 um; worst path glv_in into the merge clock-gate enable)
+   * - P6
+     - tile, ready bits, ENABLE and spine records
+     - placement
+     - -46.0
+     - -90.3
+     - +16.5
+     -
+     -
+     - not kept
+     - `Row placement with the shortened allocator <p6_p9_row_allocator.rst>`_
+   * - P7
+     - tile, configuration comparison over two cycles
+     - placement
+     - +15.5
+     - 0
+     - +17.6
+     -
+     -
+     - 3,484.2
+     - `Row placement with the shortened allocator <p6_p9_row_allocator.rst>`_ (26,294 cells with 5,934 buffers, utilization 47.6%, die 80.3 x 106.65 um)
+   * - P8
+     - row top, wirelength-driven global placement
+     - repair before legalizing
+     - -857.4
+     - -175,516
+     - not judged
+     -
+     -
+     - not reached
+     - `Row placement with the shortened allocator <p6_p9_row_allocator.rst>`_ (legalizing stopped, DPL-0017)
+   * - P9
+     - row top, timing-driven global placement
+     - repair before legalizing
+     - -163.8
+     - -48,548
+     - not judged
+     -
+     -
+     - not reached
+     - `Row placement with the shortened allocator <p6_p9_row_allocator.rst>`_ (legalizing stopped, DPL-0017)
+   * - T1
+     - tile of 3592c1e, first pass to GDS
+     - final (one detailed-routing pass)
+     - -774.1
+     - -61,749
+     - -100.3
+     - 7,887
+     - 164 shorts, 11 of 14 DRC rules fail
+     - 4,059.1
+     - `Tile, first pass to GDS <t1_tile_first_pass.rst>`_

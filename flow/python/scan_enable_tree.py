@@ -84,9 +84,9 @@ def main(in_odb, out_odb):
     while len(loads) > fanout:
         drivers = []
         for index, group in enumerate(split(loads, fanout)):
-            name = f"scan_en_tree_{level}_{index}"
-            stage = odb.dbInst_create(block, buffer, name)
-            net = odb.dbNet_create(block, name)
+            # a cell and a net of one name stop Yosys from reading the written netlist
+            stage = odb.dbInst_create(block, buffer, f"scan_en_buffer_{level}_{index}")
+            net = odb.dbNet_create(block, f"scan_en_tree_{level}_{index}")
             for iterm in group:
                 iterm.disconnect()
                 iterm.connect(net)

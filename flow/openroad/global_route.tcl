@@ -1,0 +1,77 @@
+source [file dirname [info script]]/load_corners.tcl
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(GRADE_DIR)/layers_$::env(LEVEL).tcl
+set_dont_use [split [string trim $::env(DONT_USE)]]
+
+# The router holds clock nets above the leaf level to the trunk layers only if they are typed as clock nets.
+# Every net from the register and macro clock pins back through buffers and gates to the port gets the type.
+# The tree builder's double spacing on the root nets is dropped: under congestion the router gives it up one
+# net at a time, each time starting its iterations afresh.
+set queue {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    lappend queue $net
+  }
+}
+set clock_nets [dict create]
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  dict set clock_nets [$net getName] 1
+  $net setSigType CLOCK
+  $net setNonDefaultRule NULL
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm CLK]
+  } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set input [$inst getFirstInput]
+  } else {
+    continue
+  }
+  if {[$input getNet] ne "NULL"} {
+    lappend queue [$input getNet]
+  }
+}
+puts "clock nets: [dict size $clock_nets]"
+
+# route
+# ALLOW_CONGESTION lets a congested tile go on to detailed routing, to try the later stages. Such a database
+# is not one to sign off.
+set_global_routing_layer_adjustment $::env(ROUTE_LAYERS) $::env(LAYER_ADJUSTMENT)
+set route_options {}
+if {$::env(ALLOW_CONGESTION)} {
+  lappend route_options -allow_congestion
+}
+global_route -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT) -verbose {*}$route_options
+
+# electrical and timing repair on the routed estimate, each followed by legal placement and rerouting
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$::env(REPAIR_AT_GLOBAL_ROUTE)} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT) {*}$route_options
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT) {*}$route_options
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+global_connect
+write_db $::env(OUT_ODB)

@@ -1,0 +1,49 @@
+Row placement with the shortened allocator
+==========================================
+
+The last row placement missed setup by about 1 ns, mostly in the allocator's single-cycle loop (run P3). The allocator now applies the grants of a cycle to its credit counters, output VC states and arbiter orders at the end of the next cycle, and corrects the next cycle's eligibility with the registered grants. It keeps no output VC owners, and its requests are stored decoded. A cycle-by-cycle comparison with the previous allocator (seven runs of 20,000 cycles, 25,160 to 94,860 grants each) found no difference in the grants. The merge now chooses a cycle ahead, so the tiles' ``merge_out`` wires reach only one AND-OR level. On the unit harness (``make -f flow/unit/unit.mk unit-timing UNIT=row_alloc``, SS with the grade, timing-driven placement of the unit alone) the register paths of the allocator went from -308.2 ps to +79.7 ps (repair aiming at 80 ps), and those of the merge from +125.5 to +410.7 ps. The harness is a design aid and sees no row wires.
+
+The tiles gained the ready bits, ``CONTROL.ENABLE`` and the spine records. Their first placement (P6) missed by 46 ps on the configuration inputs, whose 203-bit comparison with the configuration register fed a clock-gate enable:
+
+::
+
+   Startpoint: cfg_router[0] (input port clocked by core_clk)
+   Endpoint: config_updated_q$_DFF_P_
+                      545.0  545.0 v input external delay
+                             932.4   data arrival time
+                             -46.0   slack (VIOLATED)
+
+The comparison is now registered byte by byte, and the register loads in the cycle after. The configuration is static, so a change takes one more cycle (the tiles hold it from cycle W + 6). P7 then met setup with +15.5 ps and hold with +17.6 ps at SS.
+
+.. image:: dfly_tile_place.png
+
+The row top was placed twice on P7's views. Both runs stopped where the first legalization after repair could not place a repair buffer (``DPL-0017 cannot place instance wire18500`` and ``wire113369``), so neither has a legal placement or a picture. The repair before legalizing shows where timing stands:
+
+.. list-table:: Row top, repair before legalizing, SS func
+   :header-rows: 1
+
+   * - Figure
+     - P8, wirelength-driven
+     - P9, timing-driven
+   * - Slew repair buffers
+     - 54,264 in 10,554 nets
+     - 29,207 in 9,493 nets
+   * - WNS before setup repair (ps)
+     - -1,116.5
+     - -433.5
+   * - WNS after setup repair (ps)
+     - -857.4
+     - -163.8
+   * - TNS after setup repair (ps)
+     - -175,516
+     - -48,548
+   * - Failing endpoints after setup repair
+     - 1,254
+     - 585
+   * - Worst endpoint
+     - ``u_alloc/gnt_valid[7]``
+     - ``u_alloc/consume_last[8]``
+
+Timing-driven global placement keeps the allocator's loop far more compact and halves the repair buffers, so the row now places timing-driven (``flow/dfly_row.mk``). It took 35 minutes for global placement and 75 for repair, against 3 and 20 without. The first global placement also showed that the crossbar columns' cells sit 100 to 400 um away from their own tile until the fences pull them up, because the fences are applied only after global placement.
+
+What failed or went unchecked: the cause of ``DPL-0017`` is not found. The strip regions were widened (region density 0.35) and the legalizing displacement raised to 150 x 80 um before P9, and it still stopped. At the fence step the regions were 14 to 47% full, so the likely cause is the repair buffers that the region step adds to a group after repair. No hold, shift-mode or post-legalizing figure of the row exists from these runs, and no row picture.

@@ -4,9 +4,9 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 ![Placed port tile, cells coloured by unit](runs/dfly_tile_place.png)
 
-The picture shows the tile as placed in run P2 (74.8 x 99.1 um): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) beside the macros, the ingress (purple) and route (pink) on the west side and the egress (red) along the east edge.
+The picture shows the tile as placed in run P7 (80.3 x 106.65 um): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The design has been taken through placement at both levels. Clock trees, routing, GDS and the full sign-off run are the next stage. The row's placed timing is open (see the run records).
+**The row is not signed off.** The tile meets setup and hold at placement. Its first pass through clock tree, routing and GDS (run T1, on an earlier tile) failed sign-off on timing, routing, DRC and LVS, and the open items are listed in `signoff/pending`. The row top's placement stops at legalizing (runs P8 and P9), so the row has no placed timing yet.
 
 ## Targets and results
 
@@ -14,18 +14,18 @@ The picture shows the tile as placed in run P2 (74.8 x 99.1 um): the macros in t
 |---|---|---|---|
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 10 | bench `workload` |
-| Setup at SS with every derate, tile | met | +1.2 ps WNS, 0 TNS (placed, ideal clock) | runs/runs.rst, tile placement P5 |
-| Setup at SS with every derate, row | met | -1,901 ps WNS (placed, ideal clock), allocator loop | runs/runs.rst, row placement P3 |
-| Hold | met | not measured before the clock tree | |
+| Setup at SS with every derate, tile | met | +15.5 ps WNS, 0 TNS (placed, ideal clock); -774.1 ps after one routing pass of an earlier tile | runs/runs.rst, P7 and T1 |
+| Setup at SS with every derate, row | met | -163.8 ps WNS after repair, before legalizing, which stopped | runs/runs.rst, P9 |
+| Hold | met | tile +17.6 ps placed (P7); -100.3 ps at SS after the tree and routing (T1) | runs/runs.rst |
 | SLVT share of cells | at most 25% | 0.0% (tile placed) | `scripts/design_stats.py` |
 | Flops behind clock gates | at least 85% | 98.9% tile, 95.0% row top (placed) | `scripts/design_stats.py` |
-| Tile utilization | 53% | 48.0% (placed, P5, before the tree); 55.2% in P2 | placement report, `scripts/design_stats.py` |
+| Tile utilization | 53% | 47.6% placed (P7); 56.7% after the tree and hold repair (T1) | placement and stage reports |
 | Channels between tiles | at most 12 um | 8.1 um | `scripts/design_stats.py` |
 | `core_clk` skew across the hierarchy | at most 100 ps | not measured, no clock tree yet | `scripts/flat_timing.tcl` |
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
-| Hold buffers | under 10% of cell area | not measured, no hold repair yet | `scripts/design_stats.py` |
+| Hold buffers | under 10% of cell area | 5.6% of the tile (T1, 3,123 cells, 228 um2) | stage report |
 | Static IR drop | 1.0% tile, 2.0% row | not measured | sign-off `ir` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 on the bench before its last clean-up edits; 27 of 30, 17 of 20 on the bench one commit earlier | `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (clean-clone CI of commit 9a426e5) | `signoff run --only mutants` |
 
 ## Layout of the repository
 
@@ -52,6 +52,8 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 |---|---|
 | `make ci` | the test command of CI: model tests, `signoff run` of lock, design, bench and mutants, the tile through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make place-tile`, `make place-row` | the flow through placement (synthesis, scan, floorplan, grid, placement) |
+| `make cts-tile`, `make route-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, fill, GDS, views one corner a session and the final timing |
+| `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
 | `make checks CHECK_STAGE=place` | the project's own checks on the placed databases |
 
