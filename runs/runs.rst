@@ -116,3 +116,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 164 shorts, 11 of 14 DRC rules fail
      - 4,059.1
      - `Tile, first pass to GDS <t1_tile_first_pass.rst>`_
+   * - T2
+     - current tile, band above the macros 10.8 um
+     - global route (stopped in its repair)
+     - -240.3
+     - -480.0
+     - -112.3
+     - 0 before repair, GRT-0232 after hold repair
+     -
+     - 4,140.0
+     - `Tile, first pass to GDS <t1_tile_first_pass.rst>`_ (after the clock tree; placed at +1.3 ps, hold +17.6, utilization 47.4%)

@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as placed in run P7 (80.3 x 106.65 um): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile meets setup and hold at placement. Its first pass through clock tree, routing and GDS (run T1, on an earlier tile) failed sign-off on timing, routing, DRC and LVS, and the open items are listed in `signoff/pending`. The row top's placement stops at legalizing (runs P8 and P9), so the row has no placed timing yet.
+**The row is not signed off.** The tile meets setup and hold at placement. Its first pass through clock tree, routing and GDS (run T1, on an earlier tile) failed sign-off on timing, routing, DRC and LVS, and the open items are listed in `signoff/pending`. The current tile (T2) routes globally without overflow but misses setup and hold after the clock tree. The row top's placement stops at legalizing (runs P8 and P9), so the row has no placed timing yet.
 
 ## Targets and results
 
@@ -14,12 +14,12 @@ The picture shows the tile as placed in run P7 (80.3 x 106.65 um): the macros in
 |---|---|---|---|
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 10 | bench `workload` |
-| Setup at SS with every derate, tile | met | +15.5 ps WNS, 0 TNS (placed, ideal clock); -774.1 ps after one routing pass of an earlier tile | runs/runs.rst, P7 and T1 |
+| Setup at SS with every derate, tile | met | +15.5 ps WNS, 0 TNS (placed, ideal clock, P7); -240.3 ps after the clock tree (T2), clock-gate enables from input pins | runs/runs.rst |
 | Setup at SS with every derate, row | met | -163.8 ps WNS after repair, before legalizing, which stopped | runs/runs.rst, P9 |
-| Hold | met | tile +17.6 ps placed (P7); -100.3 ps at SS after the tree and routing (T1) | runs/runs.rst |
+| Hold | met | tile +17.6 ps placed (P7); -112.3 ps at SS after the tree (T2), inputs with a zero minimum delay | runs/runs.rst |
 | SLVT share of cells | at most 25% | 0.0% (tile placed) | `scripts/design_stats.py` |
 | Flops behind clock gates | at least 85% | 98.9% tile, 95.0% row top (placed) | `scripts/design_stats.py` |
-| Tile utilization | 53% | 47.6% placed (P7); 56.7% after the tree and hold repair (T1) | placement and stage reports |
+| Tile utilization | 53% | 47.4% placed, 56.5% after the tree and hold repair (T2) | placement and stage reports |
 | Channels between tiles | at most 12 um | 8.1 um | `scripts/design_stats.py` |
 | `core_clk` skew across the hierarchy | at most 100 ps | not measured, no clock tree yet | `scripts/flat_timing.tcl` |
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
