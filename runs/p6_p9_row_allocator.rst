@@ -46,4 +46,14 @@ The row top was placed twice on P7's views. Both runs stopped where the first le
 
 Timing-driven global placement keeps the allocator's loop far more compact and halves the repair buffers, so the row now places timing-driven (``flow/dfly_row.mk``). It took 35 minutes for global placement and 75 for repair, against 3 and 20 without. The first global placement also showed that the crossbar columns' cells sit 100 to 400 um away from their own tile until the fences pull them up, because the fences are applied only after global placement.
 
-What failed or went unchecked: the cause of ``DPL-0017`` is not found. The strip regions were widened (region density 0.35) and the legalizing displacement raised to 150 x 80 um before P9, and it still stopped. At the fence step the regions were 14 to 47% full, so the likely cause is the repair buffers that the region step adds to a group after repair. No hold, shift-mode or post-legalizing figure of the row exists from these runs, and no row picture.
+A rerun of P9's repair that saves the database before legalizing shows where it stops. The buffer ``wire113369`` (BUFx10) sits at (419.45, 162.13) um, just outside the north-east corner of the middle region (x 293.4 to 419.2, y 116.9 to 162.0 um), so the region step added it to the allocator's group. The repair had grown that group from 21,055 cells (47% of the region's area) at the fence step to 29,053 cells (73%), and the column regions from 14 to 21% to as much as 52%:
+
+::
+
+   wire113369 at (419.45, 162.13) master BUFx10_ASAP7_75t_R group middle
+   middle     area   5679.4 cells  29053 util 0.73
+   column_5   area   1606.0 cells   4681 util 0.52
+
+The strip regions are sized from the synthesized cells, so they must also hold the repair buffers of the nets that cross them, and a cell just outside a region should not be pulled into it. Both are the next flow changes.
+
+What failed or went unchecked: the strip regions were widened (region density 0.35) and the legalizing displacement raised to 150 x 80 um before P9, and it still stopped; the diagnostic rerun had not finished its fallback legalizing when this record was written. No hold, shift-mode or post-legalizing figure of the row exists from these runs, and no row picture.
