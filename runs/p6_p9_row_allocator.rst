@@ -56,4 +56,4 @@ A rerun of P9's repair that saves the database before legalizing shows where it 
 
 The strip regions are sized from the synthesized cells, so they must also hold the repair buffers of the nets that cross them, and a cell just outside a region should not be pulled into it. Both are the next flow changes.
 
-What failed or went unchecked: the strip regions were widened (region density 0.35) and the legalizing displacement raised to 150 x 80 um before P9, and it still stopped; the diagnostic rerun had not finished its fallback legalizing when this record was written. No hold, shift-mode or post-legalizing figure of the row exists from these runs, and no row picture.
+What failed or went unchecked: the strip regions were widened (region density 0.35) and the legalizing displacement raised to 150 x 80 um before P9, and it still stopped. The rerun's second legalizing, with the tool's default displacement, stopped on the same buffer, so the displacement limit is not the cause. No hold, shift-mode or post-legalizing figure of the row exists from these runs, and no row picture.
