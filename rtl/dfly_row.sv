@@ -718,7 +718,6 @@ module dfly_row
   row_merge u_merge (
     .clk              (core_clk),
     .rst_n            (core_rst_entry_n),
-    .scan_en          (scan_en),
     .merge_out_valid  (merge_out_valid),
     .merge_out_router (merge_out_router),
     .merge_out_levels (merge_out_levels),

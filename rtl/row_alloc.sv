@@ -58,18 +58,11 @@ module row_alloc
   logic [NUM_TILES-1:0][VC_PAIRS-1:0]              vc_order_lag;
   logic [NUM_COLS-1:0][TILE_PAIRS-1:0]             tile_order_lag;
 
-  // clock gates
-  logic input_clk;
-  logic input_enable;
+  // State clock gate. The input registers have no gate of their own above
+  // the per-tile enables, because a shared gate has to see the requests of
+  // the far tiles a whole tree ahead of its registers.
   logic state_clk;
   logic state_enable;
-
-  clock_gate u_gate_input (
-    .clk         (clk),
-    .enable      (input_enable),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
 
   clock_gate u_gate_state (
     .clk         (clk),
@@ -127,7 +120,7 @@ module row_alloc
 
     assign tile_load[tile] = (|req_count[tile]) || (|column_hot_q[tile]);
 
-    always_ff @(posedge input_clk) begin
+    always_ff @(posedge clk) begin
       if (reset) begin
         column_hot_q[tile] <= '0;
       end else if (tile_load[tile]) begin
@@ -141,8 +134,6 @@ module row_alloc
       end
     end
   end
-
-  assign input_enable = reset || (|tile_load);
 
   // grants of the last cycle
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_granted_last

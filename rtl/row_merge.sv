@@ -3,7 +3,6 @@ module row_merge
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   input  logic [NUM_TILES-1:0]                 merge_out_valid,
   input  logic [NUM_TILES-1:0][ROUTER_W-1:0]   merge_out_router,
@@ -29,9 +28,6 @@ module row_merge
 
   assign reset = !rst_stage4_n;
 
-  // clock gate
-  logic                 merge_clk;
-  logic                 merge_enable;
   logic [NUM_TILES-1:0] select;
   logic [NUM_TILES-1:0] select_next;
   logic [NUM_TILES-1:0] take;
@@ -40,15 +36,6 @@ module row_merge
   logic [NUM_TILES-1:0] candidate;
   logic [ROUTER_W-1:0]  take_router;
   logic [LEVELS_W-1:0]  take_levels;
-
-  assign merge_enable = reset || (|merge_out_valid) || (|merge_out_ack) || merge_in_valid || (|select);
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (merge_enable),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clk)
-  );
 
   // The tile to take in each cycle is chosen a cycle ahead, from the offers
   // of the cycle before, so the records from the far tiles pass only the
@@ -87,7 +74,9 @@ module row_merge
     end
   end
 
-  always_ff @(posedge merge_clk) begin
+  // The control registers run ungated. A gate for them would need the
+  // offers of the far tiles a whole tree ahead of its registers.
+  always_ff @(posedge clk) begin
     if (reset) begin
       merge_out_ack <= '0;
       merge_in_valid <= 1'b0;
@@ -102,7 +91,7 @@ module row_merge
   end
 
   // shared record
-  always_ff @(posedge merge_clk) begin
+  always_ff @(posedge clk) begin
     if (|select) begin
       merge_in_router <= take_router;
       merge_in_levels <= take_levels;

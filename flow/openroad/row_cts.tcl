@@ -434,8 +434,17 @@ dict for {inst clock_pin} $gates {
 }
 report_checks -path_delay max -to $enables -group_path_count 10 -format end -digits 1
 
-# setup here, hold in a session of its own
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
+# Setup here, hold in a session of its own. In C2 the repair removed 1,920 buffers, which left 841 pins over the
+# slew limit (up to 761 ps), and it swapped trunk buffers to SLVT, which moved the strip off its target. The
+# electrical repair now comes first, buffers stay, and the built tree is not touched.
+set tree_cells [lmap inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+  get_cells [$inst getName]
+}]
+set_dont_touch $tree_cells
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal
+unset_dont_touch $tree_cells
 join_regions
 detailed_placement -max_displacement $displacement
 optimize_mirroring
