@@ -406,7 +406,7 @@ Taps are placed every 25 um, inside the kit's 30 um. The static IR-drop limit of
      - bumps to tile M6 pins and strip rails
      - sign-off ``ir`` of the row, fed at the bump sites
 
-Sign-off computes power and IR drop at the typical corner, so the shares are given at 0.70 V. The bumps stand on a 50 um pitch over the row, 16 columns by 4 rows, with VDD and VSS alternating in a checkerboard (the integration notes give the sites). A tile of 90 x 120 um lies under about four sites, two of each supply, so most of a tile's current comes down from the bumps above it rather than along M8 and M9. M9 is thin, so each bump feeds the M9 straps under its pad at several points rather than one. The macros draw 4.5 mW a tile and 36 mW in the row, an estimate on the abstract macro model. Standard-cell power comes from sign-off power on the ``workload`` run.
+Sign-off computes power and IR drop at the typical corner, so the shares are given at 0.70 V. The bumps stand on a 50 um pitch over the row, 14 columns by 4 rows, with VDD and VSS alternating in a checkerboard (the integration notes give the sites). A tile of 90 x 120 um lies under about four sites, two of each supply, so most of a tile's current comes down from the bumps above it rather than along M8 and M9. M9 is thin, so each bump feeds the M9 straps under its pad at several points rather than one. The macros draw 4.5 mW a tile and 36 mW in the row, an estimate on the abstract macro model. Standard-cell power comes from sign-off power on the ``workload`` run.
 
 Timing budgets
 --------------

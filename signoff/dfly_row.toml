@@ -1,4 +1,4 @@
-include = "signoff/dfly_row.limits.toml"
+include = ["signoff/dfly_row.limits.toml", "signoff/dfly_row.bumps.toml"]
 design = "design.json"
 patience = 4
 

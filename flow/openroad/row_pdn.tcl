@@ -14,6 +14,7 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # rails and straps for the row's own cells, M7 over everything, M8 and M9 for the bumps
+# Each M9 pair is centred on a bump column (x = 25 + 50i um), so that every bump lands on both straps.
 # The M6 to M7 and M8 to M9 vias are pitched apart to meet the deck's cut spacing.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +23,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $::env(M7_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 50.0 -offset 22.72
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
