@@ -212,10 +212,15 @@ gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_2
 gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds $(kit)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(kit)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# the row top merges the routed tile's own layout
+gds_level_lefs = $(gds_lefs) $(if $(filter dfly_row,$(1)),$(views)/dfly_tile.lef)
+gds_level_cells = $(gds_cells) $(if $(filter dfly_row,$(1)),$(tile)/final.gds)
+
 $(flow_dir)/%/final.gds: $(flow_dir)/%/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
-	  --lef-files $(gds_lefs) --reference-dir $(@D)
-	env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def -rd in_files="$(gds_cells)" \
+	  --lef-files $(call gds_level_lefs,$*) --reference-dir $(@D)
+	env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(call gds_level_cells,$*)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_gds.log 2>&1 || { tail -20 $(@D)/6_gds.log; rm -f $@; exit 1; }
 
