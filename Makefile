@@ -199,11 +199,37 @@ $(flow_dir)/%/route.odb: $(flow_dir)/%/grt.odb $(flow_dir)/%/route.stamp
 $(flow_dir)/%/final.stamp: FORCE
 	@STAMP_VALUES="$($*_finish)" $(stamp) $@ flow/openroad/finish.tcl
 
-$(flow_dir)/%/final.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/final.stamp
+# ECO of the routed tile on its extracted parasitics: slew, hold at both corners, and only the changed nets routed
+# again; the row top goes to fill straight from routing
+.PHONY: eco-tile
+eco-tile: $(tile)/eco.odb
+
+$(tile)/eco.stamp: FORCE
+	@STAMP_VALUES="$(dfly_tile_eco) $(dfly_tile_route)" $(stamp) $@ $(call post_inputs,dfly_tile) \
+	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/detail_route.tcl
+
+$(tile)/eco.odb: $(tile)/route.odb $(tile)/eco.stamp
+	mkdir -p $(@D)/reports
+	env $(call level_env,dfly_tile) IN_ODB=$< OUT_SPEF=$(@D)/route.spef \
+	  $(openroad) -log $(@D)/5_3_extract.log flow/openroad/extract.tcl > /dev/null
+	env $(call level_env,dfly_tile) CORNERS="SS FF" $(dfly_tile_eco) $(dont_use) IN_ODB=$< SPEF=$(@D)/route.spef \
+	  OUT_ODB=$(@D)/5_3_eco_placed.odb $(openroad) -log $(@D)/5_3_eco.log flow/openroad/eco.tcl > /dev/null
+	env THREADS=$(FLOW_THREADS) $(dfly_tile_route) IN_ODB=$(@D)/5_3_eco_placed.odb OUT_ODB=$@ \
+	  DRC_REPORT=$(@D)/reports/eco_drc.rpt $(openroad) -log $(@D)/5_4_eco_route.log flow/openroad/detail_route.tcl > /dev/null
+	grep -E "^eco|RSZ-00(32|34|38)|DRT-0199" $(@D)/5_3_eco.log $(@D)/5_4_eco_route.log > $(@D)/reports/eco.txt
+
+define finish_recipe
 	env THREADS=$(FLOW_THREADS) $($*_finish) IN_ODB=$< OUT_ODB=$@ OUT_DEF=$(@D)/final.def \
-	  $(openroad) -log $(@D)/5_3_fill.log flow/openroad/finish.tcl > /dev/null
+	  $(openroad) -log $(@D)/5_5_fill.log flow/openroad/finish.tcl > /dev/null
 	env LEVEL=$* ODB=$@ OUT=$(@D)/reports $(openroad) -threads $(FLOW_THREADS) scripts/clock_layers.tcl || \
 	  echo "clock layers of $*: see $(@D)/reports/clock_layers.txt"
+endef
+
+$(tile)/final.odb: $(flow_dir)/%/final.odb: $(flow_dir)/%/eco.odb $(flow_dir)/%/final.stamp
+	$(finish_recipe)
+
+$(flow_dir)/%/final.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/final.stamp
+	$(finish_recipe)
 
 # GDS from the DEF and the kit's cell layouts; the macro has no layout of its own
 gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -31,5 +31,10 @@ dfly_tile_hold = HOLD_MARGIN=12 HOLD_BUFFER_PERCENT=25 HOLD_DISPLACEMENT=1000,20
 dfly_tile_route = ROUTE_LAYERS=M2-M6 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ALLOW_CONGESTION=0 \
   REPAIR_AT_GLOBAL_ROUTE=1
 
+# ECO on the routed tile
+# The flow's extraction gave exactly sign-off's slews and hold on T5, so the slew margin only covers the nets
+# that the ECO routes again and their neighbours' coupling. Hold is kept 6 ps clear for flat timing of the row.
+dfly_tile_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+
 # fill
 dfly_tile_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*
