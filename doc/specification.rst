@@ -291,3 +291,8 @@ Registers
 ---------
 
 The register file lives in ``core_clk`` and is reached through the AXI4-Lite slave, one access at a time. The map, access rules and collisions are in the interface description. Configuration registers are static. Software changes them only while no traffic flows. A write reaches the configuration registers of all eight tiles in the same cycle. If the later of its address and data is accepted at the ``axi_clk`` edge that starts cycle W, the tiles hold the new value from cycle W + 6 on, and the change takes effect within eight cycles of that edge. ``ROUTER``, ``BIAS``, ``FADE``, ``LOCAL_PORT`` and ``GLOBAL_PORT`` must be equal in all eight rows, because the rows share the router's local links. ``CONTROL.ENABLE`` is the one register that changes in operation, and a change of it also takes effect within eight cycles.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen at commit 43874d2, the last change that the flow runs called for (the row top's clock gates over the allocator inputs and the merge controls, after run C2). A later change to the RTL must name the report line, review finding or failing test that calls for it.

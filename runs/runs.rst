@@ -356,3 +356,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0
      - 4,139.2
      - `Tile from one run: fade compare, clock gates and hold by corner <t4_t5_tile_closure.rst>`_ (25 items pass; slack and electrical open: hold at SS on one scan input, 23 slew pins at SS; recorded in signoff.csv)
+   * - T6
+     - T5's routed tile with the ECO stage
+     - final and sign-off
+     - +4.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,142.1
+     - `Tile ECO on the routed database <t6_tile_eco.rst>`_ (SIGNOFF PASS, 27 checks; hold at FF +8.9 ps; recorded in signoff.csv)

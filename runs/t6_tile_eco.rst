@@ -95,3 +95,5 @@ Sign-off
      - 0.37% (2.58 mV)
 
 Hold at FF reads +8.9 ps in sign-off against +5.8 ps in the flow's final report, because the flow's report times FF under the slow corner's derates.
+
+The project's own checks on T6's final database: ``scan_shift`` passes (4 chains of 872 to 873 flops, the pattern intact at every ``scan_out``), ``design_stats`` passes (SLVT 0.0% of 31,019 cells, 88.8% of 3,489 flops gated, hold buffers 5.5% of cell area, utilization 55.8% against the plan's 53%), and ``clock_layers`` fails as in T5.

@@ -6,7 +6,9 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile is routed to GDS from one run of the committed scripts without a routing or DRC violation, and its sign-off (run T5, recorded in `runs/signoff.csv`) passes 25 items and fails only on hold at SS (-1.7 ps on one scan input) and slew at SS (23 pins, worst 87.4 ps), both listed in `signoff/pending`. The row top places legally with setup at -26.5 ps at SS (TNS -33 ps, two allocator endpoints, run P27), within the about -47 ps (5% of the period) that placement aims at. It got there with a lane register after each crossbar multiplexer, the pipeline stage that the plan leaves for timing, and with the allocator spread evenly over its fenced region. The row top's clock tree stage builds the strip around its clock gates and balances the tiles on their own insertion, but still misses setup by 322 ps with a skew of 98 ps at SS (run C2), and the row top has no routing or views yet, so its sign-off has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run R1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables). Its hold stage, routing, views and sign-off had not finished when this was written, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
+
+The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 
 ## Targets and results
 
@@ -14,17 +16,17 @@ The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros
 |---|---|---|---|
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 11 (every head alone in the row takes exactly 11) | bench `workload`, `vectors` |
-| Setup at SS with every derate, tile | met | +11.3 ps at sign-off of the routed tile (T5); +14.2 ps placed (T5's placement) | runs/runs.rst |
-| Setup at SS with every derate, row top | met | -26.5 ps WNS, -33 ps TNS placed, ideal clocks (P27); -207.8 ps before the lane register and the spread allocator (P19) | runs/runs.rst |
-| Hold | met | tile -1.7 ps at SS (one endpoint), +1.5 ps at FF at sign-off (T5); row top +12.2 ps placed (P27) | runs/runs.rst |
-| SLVT share of cells | at most 25% | tile 0.0% (T5); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
-| Flops behind clock gates | at least 85% | tile 88.8% (T5); row top 96.3% (P17), all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
-| Tile utilization | 53% | 55.8% routed (T5), 47.8% placed (T5's placement) | `scripts/design_stats.py` |
+| Setup at SS with every derate, tile | met | +4.2 ps at sign-off (T6, SIGNOFF PASS); +11.3 ps before the ECO (T5) | runs/runs.rst |
+| Setup at SS with every derate, row top | met | -126.3 ps WNS, -38.4 ns TNS after the clock tree stage (R1); -62.5 ps placed on the routed tile's views (R1); -26.5 ps placed on placed tile views (P27) | runs/runs.rst |
+| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed (R1), not judged after the tree | runs/runs.rst |
+| SLVT share of cells | at most 25% | tile 0.0% (T6); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
+| Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (R1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
+| Tile utilization | 53% | 55.8% routed (T6), 47.8% placed (T5's placement) | `scripts/design_stats.py` |
 | Channels between tiles | at most 12 um | 9.6 um (P17) | `scripts/design_stats.py` |
-| `core_clk` skew across the hierarchy | at most 100 ps | not measured flat; 98.2 ps over strip registers and tile insertion at SS on placement parasitics (C2) | `scripts/flat_timing.tcl` |
+| `core_clk` skew across the hierarchy | at most 100 ps | not measured flat; strip registers 518.9 to 595.8 ps and tiles 543.2 to 544.7 ps at SS before the tree stage's repair (R1), 76.9 ps | `scripts/flat_timing.tcl` |
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
-| Hold buffers | under 10% of cell area | 5.5% of the tile (T5) | `scripts/design_stats.py` |
-| Static IR drop | 1.0% tile, 2.0% row | tile 0.31% on VDD, 0.37% on VSS (T5 sign-off); row not measured | sign-off `ir` |
+| Hold buffers | under 10% of cell area | 5.5% of the tile (T6) | `scripts/design_stats.py` |
+| Static IR drop | 1.0% tile, 2.0% row | tile 0.37% (T6 sign-off); row not measured | sign-off `ir` |
 | Line and branch coverage | 90% each | 100% of lines (797 of 797) and 100% of branches (323 of 323) (row bench, CI of commit 0529308) | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (CI of commit 0529308, `--only lock,design,bench,coverage,mutants -j 6`) | `signoff run --only mutants` |
 
@@ -53,8 +55,8 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 |---|---|
 | `make ci` | the test command of CI: model tests, `signoff run` of lock, design, bench, coverage and mutants, the tile through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make place-tile`, `make place-row` | the flow through placement (synthesis, scan, floorplan, grid, placement) |
-| `make cts-tile`, `make route-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, fill, GDS, views one corner a session and the final timing |
-| `make cts-row`, `make route-row`, `make final-row` | the same stages for the row top on the tile's views; only the clock tree stage has been run so far (C1, C2) |
+| `make cts-tile`, `make route-tile`, `make eco-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, the ECO on the routed database, fill, GDS, views one corner a session and the final timing |
+| `make cts-row`, `make route-row`, `make final-row` | the same stages for the row top on the tile's views, without an ECO stage; the row top has been run through its clock tree (R1) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks; it stops at the row top's stages until those close |
 | `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
