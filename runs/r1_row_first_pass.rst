@@ -1,0 +1,66 @@
+Row top, first pass on the routed tile (R1)
+===========================================
+
+R1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run had reached the hold stage when this record was written.
+
+RTL changes before the run
+--------------------------
+
+Run C2 missed setup after its tree stage at two clock gates whose enables OR the requests of all eight tiles:
+
+::
+
+   u_alloc/u_gate_input.u_icg/ENA (ICGx1_ASAP7_75t_SL) 1238.0 1560.3 -322.3 (VIOLATED)
+   u_merge/u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1253.8 1541.8 -288.0 (VIOLATED)
+
+A request from tile 0 crosses about 350 um of wire (nine ``BUFx3``, 330 ps at SS) before the OR, and the gate sees its clock a whole tree ahead of its registers. The allocator's input registers now rely on their per-tile load enables alone, which synthesis gates, and the merge unit's control registers run ungated. Synthesis has 285 clock gates (287 before), and 96.5% of the row top's flops stay behind a gate. The row bench passes with a head latency of 11 cycles and 8.0 flits per cycle.
+
+The tree stage also changed. In C2 its setup repair removed 1,920 buffers, which left 841 pins over the slew limit, and swapped trunk buffers to SLVT. It now runs ``repair_design`` first, keeps buffers and leaves the clock cells alone. The row's M9 straps now sit under the bump columns (integration notes, section Power), which moved nothing else.
+
+Placement
+---------
+
+Global placement took 39 minutes. The detail stage took 1 hour 47 minutes against 16 minutes for P27, because its first setup repair found 672 endpoints (-526.7 ps, end TNS -95.6 ns) where P27 found 154 (-552.6 ps, -25.5 ns):
+
+::
+
+   0* | ... | -526.684 | -210070.1 | -95648.4 | 672 | u_alloc/consume_last\[4\]$_SDFF_PN0_/D
+   final | 1636 | 6369 | 203 | 0 | 279 | -0.2% | -131.223 | -25795.1 | -8803.7 | 232 | u_alloc/gnt_valid\[2\]$_SDFF_PN0_/D
+   final | 1211 | 1444 | 67 | 0 | 173 | -0.2% | -62.278 | -11247.1 | -228.4 | 7 | u_alloc/gnt_valid\[7\]$_SDFF_PN0_/D
+
+The legal placement has 89,907 cells (45,025 buffers) and 12,311.4 um2 of cell area on a die of 716.9 x 183.6 um. Setup at SS is -62.5 ps with a TNS of -218.4 ps over seven allocator grant registers, hold is +12.3 ps, and shift has +7,939.9 ps. The last setup repair removed 1,211 buffers, so the placed database has pins far over the slew limit (up to 574 ps on the crossbar's lane select nets), which the tree stage's electrical repair takes first.
+
+Clock tree
+----------
+
+The tree part took 8 minutes. The pads brought the strip's 7,474 registers from 102.5 to 546.5 ps to 518.9 to 595.8 ps at SS (mean 559.3 ps), with 894 pads in the first round and 181 in the second. The first round alone left them at 506.6 to 572.4 ps, so the second round widened the spread again, as in C2. At FF the strip lies at 303.9 to 348.8 ps. The eight tile pins plus their views' arcs stand at 543.2 to 544.7 ps at SS and 331.9 to 333.3 ps at FF, within 16 ps of the strip's mean at SS.
+
+Before repair, the worst gate enables were those of crossbar column 0 and of the allocator's state:
+
+::
+
+   gen_column[0].u_xbar/u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1066.9 1343.5 -276.6 (VIOLATED)
+   u_alloc/u_gate_state.u_icg/ENA (ICGx1_ASAP7_75t_R) 1206.9 1476.5 -269.6 (VIOLATED)
+   gen_column[7].u_xbar/u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1078.9 1190.0 -111.1 (VIOLATED)
+   u_regs/u_gate_count.u_icg/ENA (ICGx1_ASAP7_75t_R) 1118.5 1226.9 -108.4 (VIOLATED)
+
+The column gate's enable ORs the grant from the allocator in the middle of the row, and the state gate's enable ORs the 512 input registers and the spine's credits. Both need the same change as the two gates above: an enable from a register beside the gate. The electrical repair put 908 buffers on 487 nets. Setup repair, which took about an hour, brought 1,644 endpoints at -269.6 ps to 1,175 at -126.3 ps (end TNS -38.4 ns), with the allocator's grant registers the worst:
+
+::
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -269.612 | -76102.8 | -89144.6 | 1644 | u_alloc/u_gate_state.u_icg/ENA
+   final | 0 | 7367 | 152 | 2 | 320 | +0.2% | -126.281 | -76851.4 | -38350.8 | 1175 | u_alloc/gnt_valid\[7\]$_SDFF_PN0_/D
+
+Hold
+----
+
+The hold stage found 2,610 endpoints, the worst in shift, and put in 2,578 delay cells and then 5 buffers, which left hold at +8.0 ps. Three of the new cells found no site within the usual window, so the stage legalized again with a wide window and repaired setup once more. That repair was still running when this record was written.
+
+.. image:: dfly_row_tree_r1.png
+
+The picture shows R1 after the tree stage: the allocator (green) in its fenced region in the middle of the strip, the register file (pink) west of it, the crossbar columns (orange) along the strip, and the eight tiles below.
+
+What is open
+------------
+
+R1 has no global or detailed route, views, final timing or sign-off yet, and flat timing across the hierarchy has not been run on it. The setup misses after the tree are the allocator's loop and the gate enables above, which sizing does not close. Each setup repair of the row takes about an hour, so the row's global route stage now runs without repair (``REPAIR_AT_GLOBAL_ROUTE=0``), and hold at FF and slew on routed wires are left to a later pass.
