@@ -65,6 +65,8 @@ Own checks on the tree-stage database
 
 ``scan_shift`` passes on R1's tree-stage database with the routed tile (T6) inside: 37 chains of 121 to 1,839 flops, the pattern intact at every ``scan_out``. ``design_stats`` reads 15.0% SLVT of the row top's 94,222 cells and 96.5% of its 7,474 flops behind a gate, and over all levels 4.1% SLVT, 90.4% gated, hold buffers 3.9% of cell area and channels of 9.02 um between tiles. It reports FAIL on this database, because the hold stage's log counts 2,583 hold cells that the tree-stage database does not hold yet.
 
+The four-state simulation of the frozen RTL (``make check-four-state``, Icarus) passes: 60,052 values of the control outputs over 433 cycles after reset, none unknown.
+
 What is open
 ------------
 

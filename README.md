@@ -27,8 +27,8 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
 | Hold buffers | under 10% of cell area | 5.5% of the tile (T6) | `scripts/design_stats.py` |
 | Static IR drop | 1.0% tile, 2.0% row | tile 0.37% (T6 sign-off); row not measured | sign-off `ir` |
-| Line and branch coverage | 90% each | 100% of lines (797 of 797) and 100% of branches (323 of 323) (row bench, CI of commit 0529308) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (CI of commit 0529308, `--only lock,design,bench,coverage,mutants -j 6`) | `signoff run --only mutants` |
+| Line and branch coverage | 90% each | 100% of lines (797 of 797) and 100% of branches (323 of 323) (row bench, CI of commit ea6aa4c, 720 s) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (CI of commit ea6aa4c on the frozen RTL, `--only lock,design,bench,coverage,mutants -j 6`) | `signoff run --only mutants` |
 
 ## Layout of the repository
 
