@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began, and the
      - high
      - A register at the allocator input, so that allocation runs alone in its cycle. Spine credits are registered beside their column. The crossbar also registers the selected lane at its multiplexer, the stage that the plan leaves for timing, so the head reaches the spine pins 11 cycles after ``port_in`` (specification, section Head flit latency).
      - placed timing at SS of the row top, sign-off timing of the row, testbench run ``workload`` (``head_latency_max_cycles`` at most 12)
-     - partly: the row top places legally at -26.5 ps at SS on placed tile views (run P27) and at -62.5 ps on the routed tile's views (run R1), and misses by 126.3 ps after its clock tree (R1); the bench's ``workload`` run gives ``head_latency_max_cycles`` 11; the row has no routing or sign-off timing yet
+     - partly: the row top places legally at -26.5 ps at SS on placed tile views (run P27) and at -62.5 ps on the routed tile's views (run F1), and misses by 126.3 ps after its clock tree (F1); the bench's ``workload`` run gives ``head_latency_max_cycles`` 11; the row has no routing or sign-off timing yet
    * - R5
      - With 128 entries and 65 or 100 groups, global links led back to the own group, a destination in the own group gave link 128 outside the table, and the LFSR could draw the own group as intermediate.
      - medium
@@ -48,7 +48,7 @@ The plan was reviewed against the requirements before design work began, and the
      - medium
      - ``scan_en`` drives the scan enable of every flop and the test enable of every gate. It is held at 0 in ``func`` and left free with a shift-clock input delay in ``shift``, and the separate test mode input is dropped.
      - sign-off timing in mode ``shift`` at both levels, scan shift simulation through every chain
-     - partly: sign-off of the routed tile times shift and passes (run T6), the row top's placed shift timing passes (run R1), scan shift simulation passes through the tile's 4 chains (T6) and the row's 37 chains (R1, tree stage); the row's sign-off is not run
+     - partly: sign-off of the routed tile times shift and passes (run T6), the row top's placed shift timing passes (run F1), scan shift simulation passes through the tile's 4 chains (T6) and the row's 37 chains (F1, tree stage); the row's sign-off is not run
    * - R7
      - After a reset of the row alone, an idle egress that had been holding 32 credits per VC restarted at zero with nothing left to return, so its port never sent again.
      - medium
@@ -84,7 +84,7 @@ The plan was reviewed against the requirements before design work began, and the
      - medium
      - The skew figure is the spread of ``core_clk`` arrival over every register and macro clock pin of the flat row at SS and FF, with parasitics and without OCV or aging derates. The derated spread is reported beside it, and insertion at SS is kept near 400 ps.
      - ``scripts/flat_timing.tcl`` at SS and FF
-     - partly: the routed tile's registers spread over 67.8 ps at SS (sign-off of run T6); the row top's tree puts its strip at 518.9 to 595.8 ps and the tiles at 543.2 to 544.7 ps at SS on placement parasitics before repair (run R1); the flat figure is not measured
+     - partly: the routed tile's registers spread over 67.8 ps at SS (sign-off of run T6); the row top's tree puts its strip at 518.9 to 595.8 ps and the tiles at 543.2 to 544.7 ps at SS on placement parasitics before repair (run F1); the flat figure is not measured
    * - R13
      - A single reset register at the west edge driving every register of the row took 891 to 1,021 ps to tile 7 against 943 ps.
      - medium

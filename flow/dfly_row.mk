@@ -26,7 +26,7 @@ dfly_row_hold = HOLD_MARGIN=8 HOLD_BUFFER_PERCENT=25 HOLD_DISPLACEMENT=1000,200 
 # routing, signal layers M2-M7 with M1 for pin access
 # The first pass routes without repair on the global route. Its setup misses after the tree are clock gate
 # enables and the allocator loop, which sizing has not closed, and each setup repair of the row takes about
-# an hour (run R1), so fast-corner hold and slew on routed wires are left to a later pass.
+# an hour (run F1), so fast-corner hold and slew on routed wires are left to a later pass.
 dfly_row_route = ROUTE_LAYERS=M2-M7 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ALLOW_CONGESTION=0 \
   REPAIR_AT_GLOBAL_ROUTE=0
 

@@ -366,7 +366,7 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0
      - 4,142.1
      - `Tile ECO on the routed database <t6_tile_eco.rst>`_ (SIGNOFF PASS, 27 checks; hold at FF +8.9 ps; recorded in signoff.csv)
-   * - R1
+   * - F1
      - row top on the frozen RTL and T5's views, from synthesis
      - hold stage (clock tree done)
      - -126.3
@@ -375,4 +375,4 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      -
      -
      - 12,311.4 placed
-     - `Row top, first pass on the routed tile <r1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps)
+     - `Row top, first pass on the routed tile <f1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps)

@@ -1,7 +1,7 @@
-Row top, first pass on the routed tile (R1)
+Row top, first pass on the routed tile (F1)
 ===========================================
 
-R1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run had reached the hold stage when this record was written.
+F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run had reached the hold stage when this record was written.
 
 RTL changes before the run
 --------------------------
@@ -56,18 +56,18 @@ Hold
 
 The hold stage found 2,610 endpoints, the worst in shift, and put in 2,578 delay cells and then 5 buffers, which left hold at +8.0 ps. Three of the new cells found no site within the usual window, so the stage legalized again with a wide window and repaired setup once more. That repair was still running when this record was written.
 
-.. image:: dfly_row_tree_r1.png
+.. image:: dfly_row_tree_f1.png
 
-The picture shows R1 after the tree stage: the allocator (green) in its fenced region in the middle of the strip, the register file (pink) west of it, the crossbar columns (orange) along the strip, and the eight tiles below.
+The picture shows F1 after the tree stage: the allocator (green) in its fenced region in the middle of the strip, the register file (pink) west of it, the crossbar columns (orange) along the strip, and the eight tiles below.
 
 Own checks on the tree-stage database
 -------------------------------------
 
-``scan_shift`` passes on R1's tree-stage database with the routed tile (T6) inside: 37 chains of 121 to 1,839 flops, the pattern intact at every ``scan_out``. ``design_stats`` reads 15.0% SLVT of the row top's 94,222 cells and 96.5% of its 7,474 flops behind a gate, and over all levels 4.1% SLVT, 90.4% gated, hold buffers 3.9% of cell area and channels of 9.02 um between tiles. It reports FAIL on this database, because the hold stage's log counts 2,583 hold cells that the tree-stage database does not hold yet.
+``scan_shift`` passes on F1's tree-stage database with the routed tile (T6) inside: 37 chains of 121 to 1,839 flops, the pattern intact at every ``scan_out``. ``design_stats`` reads 15.0% SLVT of the row top's 94,222 cells and 96.5% of its 7,474 flops behind a gate, and over all levels 4.1% SLVT, 90.4% gated, hold buffers 3.9% of cell area and channels of 9.02 um between tiles. It reports FAIL on this database, because the hold stage's log counts 2,583 hold cells that the tree-stage database does not hold yet.
 
 The four-state simulation of the frozen RTL (``make check-four-state``, Icarus) passes: 60,052 values of the control outputs over 433 cycles after reset, none unknown.
 
 What is open
 ------------
 
-R1 has no global or detailed route, views, final timing or sign-off yet, and flat timing across the hierarchy has not been run on it. The setup misses after the tree are the allocator's loop and the gate enables above, which sizing does not close. Each setup repair of the row takes about an hour, so the row's global route stage now runs without repair (``REPAIR_AT_GLOBAL_ROUTE=0``), and hold at FF and slew on routed wires are left to a later pass.
+F1 has no global or detailed route, views, final timing or sign-off yet, and flat timing across the hierarchy has not been run on it. The setup misses after the tree are the allocator's loop and the gate enables above, which sizing does not close. Each setup repair of the row takes about an hour, so the row's global route stage now runs without repair (``REPAIR_AT_GLOBAL_ROUTE=0``), and hold at FF and slew on routed wires are left to a later pass.

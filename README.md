@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run R1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables). Its hold stage, routing, views and sign-off had not finished when this was written, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables). Its hold stage, routing, views and sign-off had not finished when this was written, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 
@@ -17,13 +17,13 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 11 (every head alone in the row takes exactly 11) | bench `workload`, `vectors` |
 | Setup at SS with every derate, tile | met | +4.2 ps at sign-off (T6, SIGNOFF PASS); +11.3 ps before the ECO (T5) | runs/runs.rst |
-| Setup at SS with every derate, row top | met | -126.3 ps WNS, -38.4 ns TNS after the clock tree stage (R1); -62.5 ps placed on the routed tile's views (R1); -26.5 ps placed on placed tile views (P27) | runs/runs.rst |
-| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed (R1), not judged after the tree | runs/runs.rst |
+| Setup at SS with every derate, row top | met | -126.3 ps WNS, -38.4 ns TNS after the clock tree stage (F1); -62.5 ps placed on the routed tile's views (F1); -26.5 ps placed on placed tile views (P27) | runs/runs.rst |
+| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed (F1), not judged after the tree | runs/runs.rst |
 | SLVT share of cells | at most 25% | tile 0.0% (T6); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
-| Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (R1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
+| Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (F1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Tile utilization | 53% | 55.8% routed (T6), 47.8% placed (T5's placement) | `scripts/design_stats.py` |
 | Channels between tiles | at most 12 um | 9.6 um (P17) | `scripts/design_stats.py` |
-| `core_clk` skew across the hierarchy | at most 100 ps | not measured flat; strip registers 518.9 to 595.8 ps and tiles 543.2 to 544.7 ps at SS before the tree stage's repair (R1), 76.9 ps | `scripts/flat_timing.tcl` |
+| `core_clk` skew across the hierarchy | at most 100 ps | not measured flat; strip registers 518.9 to 595.8 ps and tiles 543.2 to 544.7 ps at SS before the tree stage's repair (F1), 76.9 ps | `scripts/flat_timing.tcl` |
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
 | Hold buffers | under 10% of cell area | 5.5% of the tile (T6) | `scripts/design_stats.py` |
 | Static IR drop | 1.0% tile, 2.0% row | tile 0.37% (T6 sign-off); row not measured | sign-off `ir` |
@@ -56,7 +56,7 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 | `make ci` | the test command of CI: model tests, `signoff run` of lock, design, bench, coverage and mutants, the tile through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make place-tile`, `make place-row` | the flow through placement (synthesis, scan, floorplan, grid, placement) |
 | `make cts-tile`, `make route-tile`, `make eco-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, the ECO on the routed database, fill, GDS, views one corner a session and the final timing |
-| `make cts-row`, `make route-row`, `make final-row` | the same stages for the row top on the tile's views, without an ECO stage; the row top has been run through its clock tree (R1) |
+| `make cts-row`, `make route-row`, `make final-row` | the same stages for the row top on the tile's views, without an ECO stage; the row top has been run through its clock tree (F1) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks; it stops at the row top's stages until those close |
 | `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
