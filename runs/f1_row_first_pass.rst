@@ -1,7 +1,7 @@
 Row top, first pass on the routed tile (F1)
 ===========================================
 
-F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run had reached the hold stage when this record was written.
+F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run had reached global routing when this record was written.
 
 RTL changes before the run
 --------------------------
@@ -54,7 +54,33 @@ The column gate's enable ORs the grant from the allocator in the middle of the r
 Hold
 ----
 
-The hold stage found 2,610 endpoints, the worst in shift, and put in 2,578 delay cells and then 5 buffers, which left hold at +8.0 ps. Three of the new cells found no site within the usual window, so the stage legalized again with a wide window and repaired setup once more. That repair was still running when this record was written.
+The hold stage found 2,610 endpoints and put in 2,578 delay cells and then 5 buffers, which left hold at +8.0 ps in its own session at SS. Three of the new cells found no site within the usual window, so the stage legalized again with a wide window and repaired setup once more (1,117 endpoints, from which 772 remained at -98.2 ps). The stage took 1 hour 24 minutes. Its reports, with both corners in one session on placement parasitics:
+
+.. list-table:: F1 after the hold stage (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func, SS
+     - -141.3
+     - -18,427
+     - -20.1
+     - -617
+   * - func, FF
+     - +116.3
+     - 0
+     - -19.9
+     - -1,371
+   * - shift, SS
+     - -7,863.4
+     - -758,837
+     - -20.1
+     - -617
+
+The shift miss is an error of the hold stage. Its worst hold endpoint was the scan enable of the AXI slave's registers (``u_axi/s_axi_rdata[0]$_SDFFCE_PP0P_/SE``, -8,153 ps), and the repair put about 8 ns of delay cells on that branch of ``scan_en``, which now reaches ``u_axi/s_axi_awready$_SDFF_PN0_/SE`` at 18,297 ps against 10,434 ps required. A hold requirement of 8 ns on a scan enable cannot be real. It comes from the edges that the flow's constraints pair between the shift clock and ``axi_clk``, and must be excluded there before the next pass. The report also counts 1,096 pins over the slew limit, and ``core_clk`` arrivals from 226.5 to 620.3 ps at SS over 7,361 sinks, where the tree stage's own figure over the strip's 7,474 registers was 518.9 to 595.8 ps. The early sinks were not identified.
 
 .. image:: dfly_row_tree_f1.png
 
@@ -70,4 +96,4 @@ The four-state simulation of the frozen RTL (``make check-four-state``, Icarus) 
 What is open
 ------------
 
-F1 has no global or detailed route, views, final timing or sign-off yet, and flat timing across the hierarchy has not been run on it. The setup misses after the tree are the allocator's loop and the gate enables above, which sizing does not close. Each setup repair of the row takes about an hour, so the row's global route stage now runs without repair (``REPAIR_AT_GLOBAL_ROUTE=0``), and hold at FF and slew on routed wires are left to a later pass.
+F1 has no global or detailed route, views, final timing or sign-off yet, and flat timing across the hierarchy has not been run on it. The setup misses after the tree are the allocator's loop and the gate enables above, which sizing does not close. Each setup repair of the row takes about an hour, so the row's global route stage now runs without repair (``REPAIR_AT_GLOBAL_ROUTE=0``), and hold at FF and slew on routed wires are left to a later pass. The scan enable's false hold check in shift must be excluded in the flow's constraints first.

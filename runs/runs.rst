@@ -368,11 +368,11 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Tile ECO on the routed database <t6_tile_eco.rst>`_ (SIGNOFF PASS, 27 checks; hold at FF +8.9 ps; recorded in signoff.csv)
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
-     - hold stage (clock tree done)
-     - -126.3
-     - -38,351
-     - +8.0 after the hold stage's repair
+     - hold stage done, global route running
+     - -141.3
+     - -18,427
+     - -20.1 (both corners loaded)
      -
      -
      - 12,311.4 placed
-     - `Row top, first pass on the routed tile <f1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps)
+     - `Row top, first pass on the routed tile <f1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps; after the tree -126.3 ps; shift -7,863 ps after hold repair on a false scan enable check)

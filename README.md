@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables). Its hold stage, routing, views and sign-off had not finished when this was written, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables), and -141.3 ps after the hold stage, whose repair also put about 8 ns of delay on the scan enable of the AXI slave in answer to a false hold check in shift. Its routing, views and sign-off had not finished when this was written, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 
@@ -18,7 +18,7 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 11 (every head alone in the row takes exactly 11) | bench `workload`, `vectors` |
 | Setup at SS with every derate, tile | met | +4.2 ps at sign-off (T6, SIGNOFF PASS); +11.3 ps before the ECO (T5) | runs/runs.rst |
 | Setup at SS with every derate, row top | met | -126.3 ps WNS, -38.4 ns TNS after the clock tree stage (F1); -62.5 ps placed on the routed tile's views (F1); -26.5 ps placed on placed tile views (P27) | runs/runs.rst |
-| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed (F1), not judged after the tree | runs/runs.rst |
+| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed, -20.1 ps after the hold stage with both corners loaded (F1) | runs/runs.rst |
 | SLVT share of cells | at most 25% | tile 0.0% (T6); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (F1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Tile utilization | 53% | 55.8% routed (T6), 47.8% placed (T5's placement) | `scripts/design_stats.py` |
