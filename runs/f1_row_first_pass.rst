@@ -1,7 +1,7 @@
 Row top, first pass on the routed tile (F1)
 ===========================================
 
-F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run had reached global routing when this record was written.
+F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run ended after its hold stage. A restart of make for the global route rebuilt the floorplan and began placement again, for a reason not yet found, and was stopped before it reached any later database.
 
 RTL changes before the run
 --------------------------

@@ -368,7 +368,7 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Tile ECO on the routed database <t6_tile_eco.rst>`_ (SIGNOFF PASS, 27 checks; hold at FF +8.9 ps; recorded in signoff.csv)
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
-     - hold stage done, global route running
+     - hold stage
      - -141.3
      - -18,427
      - -20.1 (both corners loaded)

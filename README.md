@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables), and -141.3 ps after the hold stage, whose repair also put about 8 ns of delay on the scan enable of the AXI slave in answer to a false hold check in shift. Its routing, views and sign-off had not finished when this was written, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables), and -141.3 ps after the hold stage, whose repair also put about 8 ns of delay on the scan enable of the AXI slave in answer to a false hold check in shift. Its routing, views and sign-off have not been run, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 
