@@ -28,8 +28,13 @@ level_env = THREADS=$(FLOW_THREADS) GRADE_DIR=$(grade_dir) CORNER=SS PYTHONPATH=
     EXTRA_CORNER_LIBS="$(views)/dfly_tile_CORNER.lib $(grade_dir)/libs_SLVT_CORNER.txt")
 
 common_inputs := flow/openroad/load.tcl constraints/grade.sdc
-global_inputs = $(common_inputs) flow/openroad/global_place.tcl constraints/$(1).flow.sdc constraints/$(1).ports.sdc
-detail_inputs = $(common_inputs) flow/openroad/detail_place.tcl flow/openroad/report.tcl flow/python/fences.py \
+# The row top reads the tile's abstract and its timing views at every stage, so their content joins each of the
+# row's stamps, and make waits for them only by order: their dates alone redo nothing.
+tile_views := $(views)/dfly_tile.lef $(views)/dfly_tile_SS.lib $(views)/dfly_tile_TT.lib $(views)/dfly_tile_FF.lib
+level_views = $(if $(filter dfly_row,$(1)),$(tile_views))
+global_inputs = $(common_inputs) $(call level_views,$(1)) flow/openroad/global_place.tcl constraints/$(1).flow.sdc \
+  constraints/$(1).ports.sdc
+detail_inputs = $(common_inputs) $(call level_views,$(1)) flow/openroad/detail_place.tcl flow/openroad/report.tcl flow/python/fences.py \
   flow/python/scan_stitch.py flow/python/scan_enable_tree.py \
   constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).ports.sdc
 
@@ -94,11 +99,14 @@ $(views)/dfly_tile_SS.lib: $(tile)/final.odb $(common_inputs) flow/openroad/abst
 floorplan-row: $(row)/floorplan.odb
 
 $(row)/floorplan.stamp: FORCE
-	@STAMP_VALUES="$(dfly_row_floorplan)" $(stamp) $@ $(common_inputs) flow/openroad/row_floorplan.tcl \
+	@STAMP_VALUES="$(dfly_row_floorplan)" $(stamp) $@ $(common_inputs) $(tile_views) flow/openroad/row_floorplan.tcl \
 	  flow/openroad/row_pdn.tcl flow/python/scan_replace.py flow/python/row_floorplan.py flow/python/pins.py \
 	  constraints/dfly_row.flow.sdc constraints/dfly_row.ports.sdc
 
-$(row)/floorplan.odb: $(row)/synth.v $(row)/floorplan.stamp $(views)/dfly_tile_SS.lib
+$(row)/floorplan.stamp $(row)/global.stamp $(row)/detail.stamp $(row)/cts.stamp $(row)/hold.stamp \
+  $(row)/grt.stamp: | $(views)/dfly_tile_SS.lib
+
+$(row)/floorplan.odb: $(row)/synth.v $(row)/floorplan.stamp
 	env $(call level_env,dfly_row) $(dfly_row_floorplan) SYNTH_V=$< TILE_LEF=$(views)/dfly_tile.lef \
 	  OUT_ODB=$(@D)/2_1_init.odb $(openroad) -log $(@D)/2_1_init.log flow/openroad/row_floorplan.tcl > /dev/null
 	env $(call level_env,dfly_row) $(python_odb) flow/python/scan_replace.py $(@D)/2_1_init.odb $(@D)/2_2_scan.odb \
@@ -148,7 +156,7 @@ route-row: $(row)/route.odb
 final-row: $(row)/final.gds $(row)/reports/final.txt
 
 kit := $(FLOW_HOME)/platforms/asap7
-post_inputs = $(common_inputs) flow/openroad/load_corners.tcl \
+post_inputs = $(common_inputs) $(call level_views,$(1)) flow/openroad/load_corners.tcl \
   constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).ports.sdc
 
 # figures of a stage in both modes, both corners in one session: level, stage, parasitics
@@ -242,6 +250,9 @@ gds_cells := $(kit)/gds/asap7sc7p5t_28_L_220121a.gds $(kit)/gds/asap7sc7p5t_28_R
 gds_level_lefs = $(gds_lefs) $(if $(filter dfly_row,$(1)),$(views)/dfly_tile.lef)
 gds_level_cells = $(gds_cells) $(if $(filter dfly_row,$(1)),$(tile)/final.gds)
 
+# the row's layout also takes in the tile's
+$(row)/final.gds: $(tile)/final.gds $(views)/dfly_tile.lef
+
 $(flow_dir)/%/final.gds: $(flow_dir)/%/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
 	  --lef-files $(call gds_level_lefs,$*) --reference-dir $(@D)
@@ -267,7 +278,7 @@ $(tile)/reports/final.txt: $(tile)/final.odb $(views)/dfly_tile_SS.lib
 $(row)/final.spef: $(row)/final.odb flow/openroad/extract.tcl
 	env $(call level_env,dfly_row) IN_ODB=$< OUT_SPEF=$@ $(openroad) -log $(@D)/6_extract.log flow/openroad/extract.tcl > /dev/null
 
-$(row)/reports/final.txt: $(row)/final.odb $(row)/final.spef
+$(row)/reports/final.txt: $(row)/final.odb $(row)/final.spef $(tile_views)
 	mkdir -p $(@D)
 	for mode in func shift; do \
 	  for corner in SS FF; do \

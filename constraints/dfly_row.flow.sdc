@@ -14,6 +14,11 @@ source constraints/grade.sdc
 source constraints/dfly_row.ports.sdc
 
 # scan_en stays free here, unlike in functional sign-off, so that placement and repair see every shift path.
-# It only switches while both clocks run at the 10 ns shift period, so its paths get ten core periods.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# It only switches while both clocks run at the 10 ns shift period, so its paths get one shift period: ten core
+# periods, or five of axi_clk. Both multipliers count periods of the capturing clock (-end). With the hold
+# multiplier counted in core periods (the default -start), the hold check into axi_clk registers fell 8.5 ns
+# after the launch, and the hold stage of run F1 put about 8 ns of delay cells on that branch of scan_en.
+set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
+set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks axi_clk]
