@@ -116,6 +116,16 @@ $(row)/floorplan.odb: $(row)/synth.v $(row)/floorplan.stamp
 	env $(call level_env,dfly_row) $(dfly_row_floorplan) IN_ODB=$(@D)/2_3_tiles.odb OUT_ODB=$@ \
 	  $(openroad) -log $(@D)/2_4_pdn.log flow/openroad/row_pdn.tcl > /dev/null
 
+# sign-off's power sources at the row's bump sites, read from the floorplan's M9 straps; the committed copy
+# must match the floorplan
+.PHONY: check-bumps
+$(row)/bumps.toml: $(row)/floorplan.odb flow/python/bump_sources.py
+	$(python_odb) flow/python/bump_sources.py $< $@
+
+check-bumps: $(row)/bumps.toml
+	cmp $< signoff/dfly_row.bumps.toml || \
+	  { echo "signoff/dfly_row.bumps.toml differs from the bump sites of $(row)/floorplan.odb"; exit 1; }
+
 # placement of either level: global, fences, scan chains and the scan_en tree, port buffers and repair,
 # legal, then both modes at SS
 place-tile: $(tile)/place.odb
@@ -294,6 +304,7 @@ $(row)/reports/final.txt: $(row)/final.odb $(row)/final.spef $(tile_views)
 .PHONY: signoff
 signoff: final-tile final-row
 	status=0; \
+	$(MAKE) check-bumps || status=1; \
 	signoff run signoff/dfly_tile.toml -j $(FLOW_THREADS) --out build/signoff/dfly_tile || status=1; \
 	signoff run signoff/dfly_row.toml -j $(FLOW_THREADS) --out build/signoff/dfly_row || status=1; \
 	$(MAKE) checks || status=1; \

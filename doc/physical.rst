@@ -228,7 +228,9 @@ The strip's height is set by its horizontal wiring. The row top's cells fill onl
      -
      - 2,223
 
-M4 gives 20.8 horizontal tracks per um and M6 15.6, so the 64 um strip has about 2,330 tracks on the two layers. These alone would be 95% full at this cut, which global routing will not complete. M2 adds 1,780 tracks, of which rails and cell pins leave about half, and with it the cut is about 70% full. M2 is slower (about 0.8 ps/um buffered), so it suits the paths with the most slack, such as the configuration and scan buses (see Timing budgets). This is the tightest figure of the floorplan and is measured by the global routing overflow of the row in the run table. If the strip overflows, it grows to 72 um (2,620 tracks on M4 and M6) and the row to 800 x 208 um.
+M4 gives 20.8 horizontal tracks per um and M6 15.6, so the 64 um strip has about 2,330 tracks on the two layers. These alone would be 95% full at this cut, which global routing will not complete. M2 adds 1,780 tracks, of which rails and cell pins leave about half, and with it the cut is about 70% full. M2 is slower (about 0.8 ps/um buffered), so it suits the paths with the most slack, such as the configuration and scan buses (see Timing budgets). This is the tightest figure of the floorplan and is measured by the global routing overflow of the row in the run table.
+
+Run F1 measured this cut on a 64 um strip, and the estimate above fell short by half. Its global route overflowed by 484,522 track units (295,992 on M2, 113,051 on M4 and 43,886 on M6), almost all of it in the middle third of the strip and in the band above the tiles. At least 4,255 nets have pins on both sides of the cut at x = 391 um. Repair and relay buffers split the lanes and buses into many segments, and about 900 of the nets belong to the allocator itself, which lies across the cut. After the router's 25% adjustment and the rails, M2, M4 and M6 give about 44 tracks per um of height, so the strip is 120 um from run F2 on, and the row is 716.9 x 239.5 um. The bump array then has five rows of sites instead of four (integration notes, section Power).
 
 Macro placement
 ~~~~~~~~~~~~~~~
