@@ -128,5 +128,11 @@ The plan was reviewed against the requirements before design work began, and the
      - Every credit loop carries a ready bit from each end. A receiver returns credits only while the sender's ready is high, and a sender holds zero credits while the receiver's is low (specification, section Links and credits).
      - ``model/murphi/credit_protocol.m`` with the runs ``credit_release`` and ``credit_ahead`` that must fail, testbench run ``core_reset`` (far ends released from 9 cycles before to 90 cycles after the row, each loop then carries exactly its depth)
      - passed: ``make model``, bench run ``core_reset``
+   * - R20
+     - The 64 um strip was budgeted for about 2,220 wires across the cut beside the allocator. The row's first global route (run F1) found at least 4,255 nets across the cut at x = 391 um and overflowed by 484,522 track units, mostly on M2 and M4 in the middle third of the strip.
+     - high
+     - The strip is 120 um and the row 716.9 x 239.5 um (physical design, section Strip wiring), with five rows of bump sites.
+     - global route of run F2 (overflow in the run table)
+     - open: F2 has not reached global route
 
-Testbench runs are named by their ``+test`` plusarg, and ``make model`` runs the Murphi models. R15 and R16 were found after the review of the plan, by the port count and the reference model. R17 to R19 come from a second reading of the plan. All are kept here in the same form.
+Testbench runs are named by their ``+test`` plusarg, and ``make model`` runs the Murphi models. R15 and R16 were found after the review of the plan, by the port count and the reference model. R17 to R19 come from a second reading of the plan, and R20 from the row's first global route. All are kept here in the same form.
