@@ -41,7 +41,19 @@ def dump(database, out):
                          f"{box.xMax() / scale} {box.yMax() / scale}\n")
 
 
-def draw(boxes, png, width, depth):
+def overflow_boxes(report):
+    boxes = []
+    with open(report) as handle:
+        for line in handle:
+            if line.strip().startswith("bbox = "):
+                numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+                boxes.append([float(numbers[2]), float(numbers[3]), float(numbers[5]), float(numbers[6])])
+    if not boxes:
+        sys.exit(f"layout_picture: {report} lists no congested gcell")
+    return boxes
+
+
+def draw(boxes, png, width, depth, congestion=None):
     import klayout.db as db
     import klayout.lay as lay
     layout = db.Layout()
@@ -67,6 +79,9 @@ def draw(boxes, png, width, depth):
         sys.exit(f"layout_picture: {boxes} has no die line")
     outline = layout.layer(1000, 0, "die")
     top.shapes(outline).insert(db.DBox(*die))
+    overflow = layout.layer(1001, 0, "overflow")
+    for box in overflow_boxes(congestion) if congestion else []:
+        top.shapes(overflow).insert(db.DBox(*box))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -89,12 +104,22 @@ def draw(boxes, png, width, depth):
     props.frame_color = 0x000000
     props.dither_pattern = 1
     view.insert_layer(view.end_layers(), props)
+    if congestion:
+        props = lay.LayerPropertiesNode()
+        props.source = "1001/0@1"
+        props.fill_color = 0xff0000
+        props.frame_color = 0xff0000
+        props.dither_pattern = 0
+        props.name = "overflow"
+        view.insert_layer(view.end_layers(), props)
     view.max_hier()
     view.zoom_box(db.DBox(*die).enlarged(2.0, 2.0))
     height = max(100, int(width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
     view.save_image(png, width, height)
     legend = ", ".join(f"{COLOURS[number % len(COLOURS)] if group != 'macros and blocks' else '#555555'} {group}"
                        for number, group in enumerate(groups))
+    if congestion:
+        legend += ", #ff0000 gcells with overflow"
     print(f"layout_picture: wrote {png} ({width} x {height}); colours: {legend}")
 
 
@@ -104,13 +129,14 @@ def main():
     parser.add_argument("--draw", nargs=2, metavar=("BOXES", "PNG"))
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--depth", type=int, default=1, help="levels of unit names that pick the colour")
+    parser.add_argument("--congestion", metavar="REPORT", help="global route congestion report, drawn in red")
     args = parser.parse_args()
     if args.dump:
         if not os.path.exists(args.dump[0]):
             sys.exit(f"layout_picture: no {args.dump[0]}")
         dump(*args.dump)
     elif args.draw:
-        draw(*args.draw, args.width, args.depth)
+        draw(*args.draw, args.width, args.depth, args.congestion)
     else:
         sys.exit("layout_picture: give --dump or --draw")
 
