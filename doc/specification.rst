@@ -296,3 +296,12 @@ RTL freeze
 ----------
 
 The RTL under ``rtl/`` is frozen at commit 43874d2, the last change that the flow runs called for (the row top's clock gates over the allocator inputs and the merge controls, after run C2). A later change to the RTL must name the report line, review finding or failing test that calls for it.
+
+One change followed the freeze. Run F1 of the row top reported these enable checks at SS after its clock tree and before repair:
+
+::
+
+   gen_column[0].u_xbar/u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1066.9 1343.5 -276.6 (VIOLATED)
+   u_alloc/u_gate_state.u_icg/ENA (ICGx1_ASAP7_75t_R) 1206.9 1476.5 -269.6 (VIOLATED)
+
+The enable of each crossbar column's gate included the grant, which comes from the allocator in the middle of the strip late in the cycle, and the enable of the allocator's state gate included the OR of all 512 request entry registers. The first grant delay register of each column (``grant_delay``) now runs ungated and loads in every cycle, and the column's enable reads it instead of the grant. Each tile's request entries have a one-bit register beside them (``column_hot_any_q``) that holds their OR, with the same reset and load enable as the entries, and the state gate's enable reads these eight bits instead of the entries. Every function stays the same to the cycle.

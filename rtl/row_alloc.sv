@@ -86,6 +86,7 @@ module row_alloc
   logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               head_q;
   logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               tail;
   logic [NUM_TILES-1:0][NUM_VCS-1:0][1:0]               tail_q;
+  logic [NUM_TILES-1:0]                                 column_hot_any_q;
   logic [NUM_TILES-1:0]                                 tile_load;
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : gen_input
@@ -120,11 +121,16 @@ module row_alloc
 
     assign tile_load[tile] = (|req_count[tile]) || (|column_hot_q[tile]);
 
+    // The state gate's enable reads one bit per tile, which holds the OR of
+    // the tile's entries. The OR of all 512 entry bits would have to settle
+    // a whole tree ahead of the registers.
     always_ff @(posedge clk) begin
       if (reset) begin
         column_hot_q[tile] <= '0;
+        column_hot_any_q[tile] <= 1'b0;
       end else if (tile_load[tile]) begin
         column_hot_q[tile] <= column_hot[tile];
+        column_hot_any_q[tile] <= |column_hot[tile];
       end
 
       if (tile_load[tile]) begin
@@ -302,7 +308,7 @@ module row_alloc
     end
   end
 
-  assign state_enable = reset || (|column_hot_q) || (|granted_last) || (|granted_before) || (|spine_credit)
+  assign state_enable = reset || (|column_hot_any_q) || (|granted_last) || (|granted_before) || (|spine_credit)
     || (|(spine_rx_ready ^ rx_ready_last));
 
   // grants and history

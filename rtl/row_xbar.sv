@@ -64,7 +64,7 @@ module row_xbar
   logic [NUM_TILES-1:0] lane_select;
   logic                 lane_load_q;
 
-  assign column_enable = reset || (|grant) || (|grant_delay) || (|lane_select) || lane_load_q || spine_out_valid;
+  assign column_enable = reset || (|grant_delay) || (|lane_select) || lane_load_q || spine_out_valid;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -74,12 +74,21 @@ module row_xbar
   );
 
   // grant delayed to the lane's cycle
-  always_ff @(posedge column_clk) begin
+  //
+  // The first stage runs ungated. A gate over it would need the grant from
+  // the middle of the strip a whole tree ahead of its registers.
+  always_ff @(posedge clk) begin
     if (reset) begin
       grant_delay <= '0;
-      lane_select <= '0;
     end else begin
       grant_delay <= grant;
+    end
+  end
+
+  always_ff @(posedge column_clk) begin
+    if (reset) begin
+      lane_select <= '0;
+    end else begin
       lane_select <= grant_delay;
     end
   end
