@@ -12,9 +12,9 @@ checks_selftest := $(checks_dir)/selftest
 
 .PHONY: checks check-scan check-four-state check-stats check-clock-layers check-power check-flat checks-selftest \
   checks-selftest-scan checks-selftest-four-state checks-selftest-stats checks-selftest-clock-layers \
-  checks-selftest-power checks-selftest-flat
+  checks-selftest-power checks-selftest-flat check-idle-gates checks-selftest-idle-gates
 
-checks: check-scan check-four-state check-stats check-clock-layers check-power check-flat
+checks: check-scan check-four-state check-idle-gates check-stats check-clock-layers check-power check-flat
 
 # both levels run even when the first fails
 check-scan:
@@ -25,6 +25,10 @@ check-scan:
 
 check-four-state:
 	sh scripts/four_state.sh rtl $(checks_dir)/dfly_row
+
+# every row-top clock gate closed once traffic has drained, which the bench cannot see at the pins
+check-idle-gates:
+	env THREADS=$(CHECK_THREADS) sh scripts/idle_gates.sh rtl $(checks_dir)/dfly_row/idle_gates
 
 check-stats:
 	status=0; \
@@ -52,8 +56,8 @@ check-flat:
 	env THREADS=$(CHECK_THREADS) sta -no_splash -exit scripts/flat_timing.tcl
 
 # Each check on its bad inputs: it must fail, and say why. A case whose inputs do not exist yet fails here too.
-checks-selftest: checks-selftest-scan checks-selftest-four-state checks-selftest-stats checks-selftest-clock-layers \
-  checks-selftest-power checks-selftest-flat
+checks-selftest: checks-selftest-scan checks-selftest-four-state checks-selftest-idle-gates checks-selftest-stats \
+  checks-selftest-clock-layers checks-selftest-power checks-selftest-flat
 
 checks-selftest-scan:
 	mkdir -p $(checks_selftest)
@@ -70,6 +74,12 @@ checks-selftest-four-state:
 	if sh scripts/four_state.sh $(checks_selftest)/rtl_no_reset $(checks_selftest)/four_state; then \
 	  echo "four_state passed RTL in which s_axi_bvalid has no reset"; exit 1; fi
 	grep -F -f tests/cases/check_four_state_reset.expected $(checks_selftest)/four_state/four_state.txt
+
+checks-selftest-idle-gates:
+	sh tests/cases/check_idle_gates_alloc.sh $(checks_selftest)/rtl_gate_open
+	if env THREADS=$(CHECK_THREADS) sh scripts/idle_gates.sh $(checks_selftest)/rtl_gate_open $(checks_selftest)/idle_gates; then \
+	  echo "idle_gates passed RTL whose allocator state gate stays open"; exit 1; fi
+	grep -F -f tests/cases/check_idle_gates_alloc.expected $(checks_selftest)/idle_gates/idle_gates.txt
 
 checks-selftest-stats:
 	mkdir -p $(checks_selftest)
