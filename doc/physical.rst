@@ -285,7 +285,7 @@ Tile pins alternate between M5 and M3 on their tracks and are spread evenly over
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-Two kinds of fenced region hold the row top's cells where their timing needs them. The middle region holds ``row_alloc`` and ``row_merge``, whose one-cycle loops must stay compact. It spans the strip's height from 4 um above the tiles to the column band. Its width is set after global placement, when timing-driven placement has added about 40% to the allocator's cells as buffers, so that those cells fill 45% of it. Repair then brings it to about 60%. Each column region is a band 2.7 um deep along the north edge above its tile and holds that column's ``spine_out``, spine credit and spine ready registers beside their pins, with the buffers and inverters on their single-fanout paths to and from the pins.
+Two kinds of fenced region hold the row top's cells where their timing needs them. The middle region holds ``row_alloc`` and ``row_merge``, whose one-cycle loops must stay compact. It spans the lower 62.4 um of the strip, from 4 um above the tiles, which leaves the strip above it to the lanes. Its width is set after global placement, when timing-driven placement has added about 40% to the allocator's cells as buffers, so that those cells fill 45% of it. Repair then brings it to about 60%. Each column region is a band 2.7 um deep along the north edge above its tile and holds that column's ``spine_out``, spine credit and spine ready registers beside their pins, with the buffers and inverters on their single-fanout paths to and from the pins.
 
 The other cells of the strip are not fenced. Timing-driven global placement puts the column multiplexers with their lane and select registers, the register file, the AXI slave, the level registers, the relay and copy registers and the reset registers. It gathers the column multiplexers near the middle of the strip, where the lanes of all eight tiles meet. Each lane register then drives its column's ``spine_out`` register in the next cycle, so the run back from the middle to the column's pins has a cycle of its own.
 

@@ -6,7 +6,7 @@ dfly_row_synth = PERIOD_PS=943 FLOP_VT=L GATE_MIN_FLOPS=4 BLACKBOXES=dfly_tile
 # 113,051, M6 43,886), in the middle of the strip, where at least 4,255 nets cross each vertical cut against about
 # 3,000 tracks on M2, M4 and M6 after the router's adjustment. At 120 um the strip gives about 5,500.
 dfly_row_floorplan = CORE_MARGIN=1.08 TILE_EDGE=6.0 TILE_GAP=8.0 TILE_HALO=1.0 PORT_BAND=6.0 STRIP_GAP=4.0 \
-  STRIP=120.0 REGION_DENSITY=0.35 COLUMN_DEPTH=2.7 M7_PITCH=10.8 FLOP_VT=L
+  STRIP=120.0 REGION_HEIGHT=62.4 REGION_DENSITY=0.35 COLUMN_DEPTH=2.7 M7_PITCH=10.8 FLOP_VT=L
 
 # placement: global, then fences, scan, repair and legalizing
 # Timing-driven global placement keeps the allocator's loop compact; wirelength alone left it 0.9 ns short.

@@ -85,7 +85,10 @@ def main(in_odb, out_odb):
     if missing:
         sys.exit(f"pins: no place in the plan for {', '.join(missing[:8])}")
 
-    # middle region below the column band over the strip's height, wide enough for its cells at the region density
+    # middle region from the foot of the strip, at most REGION_HEIGHT tall, wide enough for its cells at the
+    # region density
+    # Over the whole of a 120 um strip the region was 49 um wide, and the first setup repair of run F2 started
+    # at -794 ps, against -527 ps in F1 with a region of 93 x 62 um.
     # Timing-driven global placement adds about a third more cells to the region as buffers, hence the low density.
     density = float(os.environ["REGION_DENSITY"])
     name, pattern = REGION
@@ -94,13 +97,14 @@ def main(in_odb, out_odb):
         sys.exit(f"regions: no cell belongs to {name}")
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members)
     column_low = core.yMax() - int(float(os.environ["COLUMN_DEPTH"]) * dbu)
-    width = int(area / density / (column_low - strip_low))
+    region_top = min(column_low, strip_low + int(float(os.environ["REGION_HEIGHT"]) * dbu))
+    width = int(area / density / (region_top - strip_low))
     low, high = middle - width // 2, middle + width // 2
 
     # The placer cannot yet place fenced groups beside the fixed tiles, so the region carries its members' pattern
     # and fences.py fills it after global placement, ahead of legalizing.
     region = odb.dbRegion_create(block, name)
-    odb.dbBox_create(region, low, strip_low, high, column_low)
+    odb.dbBox_create(region, low, strip_low, high, region_top)
     odb.dbStringProperty_create(region, "members", pattern)
     print(f"region {name}: {len(members)} cells in x {low / dbu:.1f} to {high / dbu:.1f} um, "
           f"y {strip_low / dbu:.1f} to {column_low / dbu:.1f} um")
