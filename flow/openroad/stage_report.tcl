@@ -60,8 +60,10 @@ foreach corner $::env(CORNERS) {
   puts $report [format "| %s | %.1f | %.1f | %.1f | %.1f |" $corner {*}$values]
 }
 
-# Clock arrival at every register and macro clock pin, midway between early and late.
-set arrivals [::clock_arrival::latencies {}]
+# Clock arrival at every register clock pin, midway between early and late. The clock pins of blocks are left
+# out, since their arrival lacks the block's own insertion delay: F1's report counted the eight tile pins at
+# 247.7 to 249.2 ps among the strip's registers at about 570 ps.
+set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock [dict keys $arrivals] {
   set times {}
   dict for {pin corners} [dict get $arrivals $clock] {
