@@ -1,7 +1,7 @@
 Row top, first pass on the routed tile (F1)
 ===========================================
 
-F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run ended after its hold stage. A restart of make for the global route rebuilt the floorplan and began placement again, for a reason not yet found, and was stopped before it reached any later database.
+F1 is the row top built by make from synthesis on the RTL of commit 43874d2 and on the routed tile's views of T5, at 8 threads. It is the first row run on a routed tile: P27 had placed the row on views of a placed tile, whose outputs came about 30 ps earlier and had no clock tree behind them. The run ended at global route. A restart of make for the global route rebuilt the floorplan and began placement again, because the floorplan depended on the date of the tile's views, which the tile's ECO (T6) had written after F1's floorplan. The row's stamps now hold the views' content instead. The second hold stage and the global route below were therefore run with the commands that make prints for them (make -n), from F1's own databases.
 
 RTL changes before the run
 --------------------------
@@ -93,7 +93,66 @@ Own checks on the tree-stage database
 
 The four-state simulation of the frozen RTL (``make check-four-state``, Icarus) passes: 60,052 values of the control outputs over 433 cycles after reset, none unknown.
 
+Hold stage again
+----------------
+
+The flow's constraints gave ``scan_en`` ten core periods for setup and nine for hold. The hold multiplier counted periods of the launching clock, so into ``axi_clk`` registers (two core periods each) the hold check fell 8.5 ns after the launch. The multipliers now count periods of the capturing clock, ten and nine for ``core_clk`` and five and four for ``axi_clk``. On the tree-stage database the check at ``u_axi/s_axi_rdata[0]`` then reads +58.7 ps instead of -8,153 ps. The hold stage ran again from the tree-stage database with these constraints (1 hour 29 minutes):
+
+::
+
+   [INFO RSZ-0032] Inserted 2320 hold buffers.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   legalizing again with a wider window: DPL-0036
+       0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -175.669 | -92681.1 | -43837.2 | 1095 | u_alloc/gnt_valid\[7\]$_SDFF_PN0_/D
+    final | 0 | 6580 | 123 | 1 | 349 | +0.2% | -105.422 | -72802.9 | -14880.3 | 765 | u_alloc/gnt_valid\[7\]$_SDFF_PN0_/D
+
+.. list-table:: F1 after the hold stage, both corners in one session on placement parasitics (ps)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS, first hold stage
+     - Setup WNS, again
+     - Hold WNS, again
+   * - func, SS
+     - -141.3
+     - -125.0 (TNS -17,366)
+     - -20.1
+   * - func, FF
+     - +116.3
+     - +116.3
+     - -19.9
+   * - shift, SS
+     - -7,863.4
+     - +7,790.3
+     - -20.1
+
+The database has 107,497 cells (51,455 buffers) and 13,581.2 um2 of cell area. The report's ``core_clk`` arrivals of 226.5 to 620.3 ps at SS came from the eight tile clock pins, at 247.7 to 249.2 ps, whose arrival lacks the tile's own insertion delay. The stage report now leaves block clock pins out.
+
+The worst path after the first hold stage (-141.3 ps, ``u_alloc/consume_last[28]`` to ``u_alloc/gnt_valid[6]``, 7 um apart) ran from the allocator down to a global placement buffer in the band above the tiles and back, 45 um each way through six buffers. The fences spread the allocator's cells after global placement, and the placer's buffers stayed where they were. Where a design has regions, the detail stage now removes those buffers before repair (22,276 on F1's fenced database).
+
+Global route
+------------
+
+Global routing of the corrected hold-stage database, without extra iterations and with congestion allowed (4 threads, 51 s of routing), overflows in the middle of the strip:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1686049       1186389           70.37%            71 /  1 / 295344
+   M3             2194631        731905           33.35%             4 / 14 / 24626
+   M4             1670171        905998           54.25%            31 /  1 / 112423
+   M5             1624997        279146           17.18%             2 / 10 / 5683
+   M6             1079436        508652           47.12%            12 /  1 / 44769
+   M7             1013550         26913            2.66%             1 /  5 / 1263
+   Total          9268834       3639003           39.26%            121 / 32 / 484108
+
+The first hold-stage database gave 484,522. With the stage's 30 extra iterations, each took about 2.5 minutes at 4 threads, so the stage would have run about 75 minutes and ended in an error. Counting the nets that have pins on both sides of a vertical cut gives at least 4,255 at x = 391 um and more than 3,000 from x = 240 to 460 um, against about 3,000 tracks on M2, M4 and M6 over the 70 um above the tiles after the router's adjustment. The floorplan's estimate was 2,223 (physical design, section Strip wiring). About 900 of the nets at that cut are the allocator's own, and buffers split the lanes and buses into many segments. The overflow that the router moved over tiles 3 and 4 (capacity 0 there below M7) is spill from the strip.
+
+.. image:: dfly_row_grt_f1.png
+
+The picture shows the global route's congested gcells in red (the 20,000 that the router's report lists) over the placement. The strip grows to 120 um in run F2 (design review, finding R20), and F1 was not routed in detail.
+
 What is open
 ------------
 
-F1 has no global or detailed route, views, final timing or sign-off yet, and flat timing across the hierarchy has not been run on it. The setup misses after the tree are the allocator's loop and the gate enables above, which sizing does not close. Each setup repair of the row takes about an hour, so the row's global route stage now runs without repair (``REPAIR_AT_GLOBAL_ROUTE=0``), and hold at FF and slew on routed wires are left to a later pass. The scan enable's false hold check in shift must be excluded in the flow's constraints first.
+F1 ends at global route. Its strip is too narrow for its wiring, so it has no detailed route, views, final timing or sign-off, and flat timing across the hierarchy has not been run on it. Its setup misses after the tree were the allocator's loop and the gate enables above, and the enables of the crossbar columns and the allocator's state gate now come from registers (specification, section RTL freeze). Hold at FF and slew on routed wires are left to the routed pass.

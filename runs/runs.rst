@@ -368,11 +368,11 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Tile ECO on the routed database <t6_tile_eco.rst>`_ (SIGNOFF PASS, 27 checks; hold at FF +8.9 ps; recorded in signoff.csv)
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
-     - hold stage
-     - -141.3
-     - -18,427
+     - global route
+     - -125.0
+     - -17,366
      - -20.1 (both corners loaded)
+     - 484,108
      -
-     -
-     - 12,311.4 placed
-     - `Row top, first pass on the routed tile <f1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps; after the tree -126.3 ps; shift -7,863 ps after hold repair on a false scan enable check)
+     - 13,581.2 after hold
+     - `Row top, first pass on the routed tile <f1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps; after the tree -126.3 ps; hold stage run again after a false scan enable check, shift +7,790 ps; strip too narrow, global route overflow 484,108)
