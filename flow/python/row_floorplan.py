@@ -107,7 +107,7 @@ def main(in_odb, out_odb):
     odb.dbBox_create(region, low, strip_low, high, region_top)
     odb.dbStringProperty_create(region, "members", pattern)
     print(f"region {name}: {len(members)} cells in x {low / dbu:.1f} to {high / dbu:.1f} um, "
-          f"y {strip_low / dbu:.1f} to {column_low / dbu:.1f} um")
+          f"y {strip_low / dbu:.1f} to {region_top / dbu:.1f} um")
 
     # column registers in a band along the north edge, as wide as their tile
     for index, tile in enumerate(tiles):
