@@ -6,9 +6,9 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views placed at -62.5 ps (seven allocator endpoints) and built its clock tree with the strip's registers between 519 and 596 ps at SS and the tiles at 543 to 545 ps, but setup after the tree stage is -126.3 ps over 1,175 endpoints (the allocator loop and the crossbar columns' gate enables), and -141.3 ps after the hold stage, whose repair also put about 8 ns of delay on the scan enable of the AXI slave in answer to a false hold check in shift. Its routing, views and sign-off have not been run, so the row top has no sign-off result, and flat timing across the hierarchy has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route: setup -125.0 ps after its hold stage, and a global route overflow of 484,108, because its 64 um strip holds about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. The strip is now 120 um (design review, finding R20). The row top has no detailed route, views or sign-off result, and flat timing across the hierarchy has not been run.
 
-The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
+The RTL is frozen at commit 43874d2 (specification, section RTL freeze). One change followed it, at commit d1fb12d, on report lines of run F1.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 11 (every head alone in the row takes exactly 11) | bench `workload`, `vectors` |
 | Setup at SS with every derate, tile | met | +4.2 ps at sign-off (T6, SIGNOFF PASS); +11.3 ps before the ECO (T5) | runs/runs.rst |
-| Setup at SS with every derate, row top | met | -126.3 ps WNS, -38.4 ns TNS after the clock tree stage (F1); -62.5 ps placed on the routed tile's views (F1); -26.5 ps placed on placed tile views (P27) | runs/runs.rst |
+| Setup at SS with every derate, row top | met | -125.0 ps WNS, -17.4 ns TNS after the hold stage (F1); -126.3 ps after the clock tree stage (F1); -62.5 ps placed on the routed tile's views (F1) | runs/runs.rst |
 | Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed, -20.1 ps after the hold stage with both corners loaded (F1) | runs/runs.rst |
 | SLVT share of cells | at most 25% | tile 0.0% (T6); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (F1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
@@ -27,8 +27,8 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze).
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
 | Hold buffers | under 10% of cell area | 5.5% of the tile (T6) | `scripts/design_stats.py` |
 | Static IR drop | 1.0% tile, 2.0% row | tile 0.37% (T6 sign-off); row not measured | sign-off `ir` |
-| Line and branch coverage | 90% each | 100% of lines (797 of 797) and 100% of branches (323 of 323) (row bench, CI of commit ea6aa4c, 720 s) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (CI of commit ea6aa4c on the frozen RTL, `--only lock,design,bench,coverage,mutants -j 6`) | `signoff run --only mutants` |
+| Line and branch coverage | 90% each | 100% of lines (802 of 802) and 100% of branches (325 of 325) (row bench, `--only lock,design,bench,coverage,mutants -j 6` on the RTL of d1fb12d) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (same run). Survivor 20 holds the allocator's state gate open and changes no pin; the project's `idle_gates` check fails on it | `signoff run --only mutants`, `make check-idle-gates` |
 
 ## Layout of the repository
 
@@ -61,5 +61,6 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 | `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
 | `make checks CHECK_STAGE=place` | the project's own checks on the placed databases |
+| `make checks-selftest` | each own check on its bad input, where it must fail |
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs changes.
