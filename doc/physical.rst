@@ -340,7 +340,7 @@ The row tree starts at the ``core_clk`` pin in the middle of the north edge. It 
 
 Clock wire is taken at about 0.4 ps/um on M6 and M7 and 0.5 ps/um on M5, for LVT buffers spaced for the 40 ps transition limit, with the clock-path derate at SS. Insertion at SS is planned near 400 ps. Sign-off reports each level's own latency (``clock_latency_ns``), and ``scripts/flat_timing.tcl`` reports it over the flat row.
 
-A group gate sees its clock about 225 ps before the registers do, so its enable path, launched at the registers' arrival and captured at the gate's, has about 720 ps instead of 943 ps. Enables of group gates come straight from a register for this reason. In the row top, a gate whose enable would come from the far tiles is left out: the allocator's input registers are gated per tile by their own load enables alone, and the merge unit's control registers run ungated. With shared gates on them, run C2 missed setup at the allocator's input gate by 322 ps and at the merge gate by 288 ps, because a request from tile 0 crosses about 350 um of wire before the OR over the tiles. The specification's target of 85% of flops behind clock gates is measured by the project's gating script, and idle power against full load by the project's idle power script, from sign-off power on the ``idle`` and ``workload`` testbench runs.
+A group gate sees its clock about 225 ps before the registers do, so its enable path, launched at the registers' arrival and captured at the gate's, has about 720 ps instead of 943 ps. Enables of group gates come straight from a register for this reason. In the row top, a gate whose enable would come from the far tiles is left out: the allocator's input registers are gated per tile by their own load enables alone, the merge unit's control registers run ungated, and so do the allocator's spine credit registers and the first grant delay register of each crossbar column (specification, section RTL freeze). With shared gates on them, run C2 missed setup at the allocator's input gate by 322 ps and at the merge gate by 288 ps, because a request from tile 0 crosses about 350 um of wire before the OR over the tiles. The specification's target of 85% of flops behind clock gates is measured by the project's gating script, and idle power against full load by the project's idle power script, from sign-off power on the ``idle`` and ``workload`` testbench runs.
 
 Skew
 ~~~~

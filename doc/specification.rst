@@ -297,7 +297,7 @@ RTL freeze
 
 The RTL under ``rtl/`` is frozen at commit 43874d2, the last change that the flow runs called for (the row top's clock gates over the allocator inputs and the merge controls, after run C2). A later change to the RTL must name the report line, review finding or failing test that calls for it.
 
-One change followed the freeze. Run F1 of the row top reported these enable checks at SS after its clock tree and before repair:
+Two changes followed the freeze. Run F1 of the row top reported these enable checks at SS after its clock tree and before repair:
 
 ::
 
@@ -305,3 +305,12 @@ One change followed the freeze. Run F1 of the row top reported these enable chec
    u_alloc/u_gate_state.u_icg/ENA (ICGx1_ASAP7_75t_R) 1206.9 1476.5 -269.6 (VIOLATED)
 
 The enable of each crossbar column's gate included the grant, which comes from the allocator in the middle of the strip late in the cycle, and the enable of the allocator's state gate included the OR of all 512 request entry registers. The first grant delay register of each column (``grant_delay``) now runs ungated and loads in every cycle, and the column's enable reads it instead of the grant. Each tile's request entries have a one-bit register beside them (``column_hot_any_q``) that holds their OR, with the same reset and load enable as the entries, and the state gate's enable reads these eight bits instead of the entries. Every function stays the same to the cycle.
+
+The same stage, after its repair, still missed at the allocator's state gate, on paths from the registers of the crossbar columns (``spine_credit`` of column 1 in the first line and ``spine_ready`` of column 1 in the second):
+
+::
+
+   u_alloc/u_gate_state.u_icg/ENA (ICGx1_ASAP7_75t_SL) 1228.4 1304.2  -75.9 (VIOLATED)
+   u_alloc/u_gate_state.u_icg/ENA (ICGx1_ASAP7_75t_SL) 1228.4 1278.3  -49.9 (VIOLATED)
+
+The gate's enable read the spine credits and any change of the spine's ready bits, which come from registers along the whole row, up to about 350 um from the gate. The registers that load from them (``credit_lag``, ``rx_ready_last`` and the one-flit and two-flit credit bits of the state copies) now run ungated, and the enable reads neither term. In a cycle in which the old enable was low, no credit arrived, the ready bits were unchanged and no grant of the last cycle was applied, so each of these registers loads its own value. The 296 flops that leave the gate after synthesis lower the row top's share of gated flops from 95.7% to 91.7% (6,861 of 7,482), which still meets the specification's target of 85%. Every function stays the same to the cycle.

@@ -308,8 +308,7 @@ module row_alloc
     end
   end
 
-  assign state_enable = reset || (|column_hot_any_q) || (|granted_last) || (|granted_before) || (|spine_credit)
-    || (|(spine_rx_ready ^ rx_ready_last));
+  assign state_enable = reset || (|column_hot_any_q) || (|granted_last) || (|granted_before);
 
   // grants and history
   always_ff @(posedge state_clk) begin
@@ -352,7 +351,12 @@ module row_alloc
   // The lagged count still includes the credit of the last cycle's grant, so
   // it needs a seventh bit when the spine has returned all 63. A grant made
   // in the cycle that cleared the count takes nothing from it.
-  always_ff @(posedge state_clk) begin
+  //
+  // The credit registers run ungated, here and in the state copies, because
+  // a gate over them would need the credits and ready bits of all eight
+  // columns a whole tree ahead. Without a credit, a pending grant or a ready
+  // change they load their own value.
+  always_ff @(posedge clk) begin
     rx_ready_last <= spine_rx_ready;
   end
 
@@ -370,7 +374,7 @@ module row_alloc
       assign credit_one_next[column][vc] = spine_credit[column][vc] || credit_kept != '0;
       assign credit_two_next[column][vc] = spine_credit[column][vc] ? credit_kept != '0 : credit_kept > LAG_W'(1);
 
-      always_ff @(posedge state_clk) begin
+      always_ff @(posedge clk) begin
         if (credit_clear[column]) begin
           credit_lag[column][vc] <= '0;
         end else begin
@@ -383,7 +387,8 @@ module row_alloc
   // output state copies: credits of one and of two flits, last grants and busy output VCs
   for (genvar copy = 0; copy < STATE_COPIES; copy++) begin : gen_state
     row_alloc_state u_state (
-      .clk             (state_clk),
+      .clk             (clk),
+      .state_clk       (state_clk),
       .reset           (reset),
       .consume         (consume),
       .winner_head     (winner_head),

@@ -2,6 +2,7 @@ module row_alloc_state
   import dfly_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             state_clk,
   input  logic                             reset,
 
   input  logic [NUM_COLS-1:0][NUM_VCS-1:0] consume,
@@ -26,7 +27,7 @@ module row_alloc_state
   logic [NUM_COLS-1:0][NUM_VCS-1:0] busy;
 
   // last cycle's grants
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (reset) begin
       consume_last <= '0;
     end else begin
@@ -34,7 +35,7 @@ module row_alloc_state
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     head_last <= winner_head;
     tail_last <= winner_tail;
   end
@@ -62,7 +63,7 @@ module row_alloc_state
   assign busy = ~vacate_last & (claim_last | busy_lag);
   assign open_head = credit_ready & ~busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (reset) begin
       busy_lag <= '0;
     end else begin
