@@ -42,23 +42,6 @@ if {[llength $chain_cells]} {
   remove_buffers {*}$chain_cells
 }
 
-# Global placement buffered the nets where it had put their cells, and the fences then moved the allocator's
-# cells by tens of um, so its buffers are taken out and repair buffers every net afresh. Left in, one of them
-# sat in the band above the tiles, and a grant register's input ran 45 um down to it and back through six
-# buffers (F1's worst path after the hold stage).
-if {[llength [[ord::get_db_block] getRegions]]} {
-  set placer_buffers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {(^|/)(place|wire)[0-9]+$} [$inst getName]]} {
-      lappend placer_buffers [$inst getName]
-    }
-  }
-  set placer_cells [get_cells -quiet $placer_buffers]
-  if {[llength $placer_cells]} {
-    remove_buffers {*}$placer_cells
-  }
-}
-
 # Buffers that repair drops over a tile can be a tile's width from the nearest row.
 set detail_options {}
 if {$::env(DETAIL_DISPLACEMENT) ne ""} {
