@@ -48,9 +48,31 @@ if {$::env(DETAIL_DISPLACEMENT) ne ""} {
   lappend detail_options -max_displacement [split $::env(DETAIL_DISPLACEMENT) ,]
 }
 
+# The fences spread the allocator's cells after global placement, but the placer's buffers on their nets stayed
+# where they were, so where a design has regions they are taken out and the nets buffered again by gain. On
+# F1's fenced database this took the first repair's start from -526.7 to -422.5 ps. Plain electrical repair
+# strung the allocator's wide nets into chains of up to 19 buffers instead (run F2, -794.1 ps).
+set rebuffer [llength [[ord::get_db_block] getRegions]]
+if {$rebuffer} {
+  set placer_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {(^|/)(place|wire)[0-9]+$} [$inst getName]]} {
+      lappend placer_buffers [$inst getName]
+    }
+  }
+  set placer_cells [get_cells -quiet $placer_buffers]
+  if {[llength $placer_cells]} {
+    remove_buffers {*}$placer_cells
+  }
+}
+
 # port buffers, electrical repair, then setup repair before legalizing
 buffer_ports
-repair_design
+if {$rebuffer} {
+  repair_design -buffer_gain 4.0
+} else {
+  repair_design
+}
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin 0 -max_passes 200
 }
