@@ -11,7 +11,9 @@ dfly_row_floorplan = CORE_MARGIN=1.08 TILE_EDGE=6.0 TILE_GAP=8.0 TILE_HALO=1.0 P
 # placement: global, then fences, scan, repair and legalizing
 # Timing-driven global placement keeps the allocator's loop compact; wirelength alone left it 0.9 ns short.
 # Repair buffers that land over a tile (about 106 um tall) move up to half its height to the nearest row.
-dfly_row_global = PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 PLACE_ROUTABILITY_DRIVEN=0 FLOP_VT=L
+# Routability-driven as well: on the 120 um strip (F2) the placer kept the cells at the foot of the strip, where
+# the global route overflowed by 96,268 while the strip's upper half stayed nearly empty.
+dfly_row_global = PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 PLACE_ROUTABILITY_DRIVEN=1 FLOP_VT=L
 dfly_row_place = REPAIR_SETUP=1 DETAIL_DISPLACEMENT=150,80 FLOP_VT=L SCAN_INVERTER=INVx1_ASAP7_75t_L \
   FENCE_DENSITY=0.45 FENCE_BANDS=24 \
   SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_ENABLE_FANOUT=24 \
