@@ -376,3 +376,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      -
      - 13,581.2 after hold
      - `Row top, first pass on the routed tile <f1_row_first_pass.rst>`_ (placed -62.5 ps, TNS -218 ps, hold +12.3 ps; after the tree -126.3 ps; hold stage run again after a false scan enable check, shift +7,790 ps; strip too narrow, global route overflow 484,108)
+   * - F2
+     - row top of F1 on a 120 um strip, placer buffers replaced by plain electrical repair
+     - placement
+     - -423.0
+     - -93,534
+     - +19.0
+     - 96,268 (placement, no tree)
+     -
+     - 12,150.2
+     - `Row top on a 120 um strip <f2_row_strip.rst>`_
