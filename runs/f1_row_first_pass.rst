@@ -146,7 +146,7 @@ Global routing of the corrected hold-stage database, without extra iterations an
    M7             1013550         26913            2.66%             1 /  5 / 1263
    Total          9268834       3639003           39.26%            121 / 32 / 484108
 
-The first hold-stage database gave 484,522. With the stage's 30 extra iterations, each took about 2.5 minutes at 4 threads, so the stage would have run about 75 minutes and ended in an error. Counting the nets that have pins on both sides of a vertical cut gives at least 4,255 at x = 391 um and more than 3,000 from x = 240 to 460 um, against about 3,000 tracks on M2, M4 and M6 over the 70 um above the tiles after the router's adjustment. The floorplan's estimate was 2,223 (physical design, section Strip wiring). About 900 of the nets at that cut are the allocator's own, and buffers split the lanes and buses into many segments. The overflow that the router moved over tiles 3 and 4 (capacity 0 there below M7) is spill from the strip.
+The first hold-stage database gave 484,522. With the stage's 30 extra iterations, the first took about 2.5 minutes at 4 threads and later ones up to 8 minutes, and the route had reached iteration 18 after 2 hours 25 minutes, when it was stopped. Counting the nets that have pins on both sides of a vertical cut gives at least 4,255 at x = 391 um and more than 3,000 from x = 240 to 460 um, against about 3,000 tracks on M2, M4 and M6 over the 70 um above the tiles after the router's adjustment. The floorplan's estimate was 2,223 (physical design, section Strip wiring). About 900 of the nets at that cut are the allocator's own, and buffers split the lanes and buses into many segments. The overflow that the router moved over tiles 3 and 4 (capacity 0 there below M7) is spill from the strip.
 
 .. image:: dfly_row_grt_f1.png
 
