@@ -132,7 +132,7 @@ The plan was reviewed against the requirements before design work began, and the
      - The 64 um strip was budgeted for about 2,220 wires across the cut beside the allocator. The row's first global route (run F1) found at least 4,255 nets across the cut at x = 391 um and overflowed by 484,522 track units, mostly on M2 and M4 in the middle third of the strip.
      - high
      - The strip is 120 um and the row 716.9 x 239.5 um (physical design, section Strip wiring), with five rows of bump sites.
-     - global route of run F2 (overflow in the run table)
-     - open: F2 has not reached global route
+     - global route of the row's placement (overflow in the run table)
+     - open: on the 120 um strip the overflow fell from 484,108 to 96,268 (F2, placement only), now in the band at the foot of the strip
 
 Testbench runs are named by their ``+test`` plusarg, and ``make model`` runs the Murphi models. R15 and R16 were found after the review of the plan, by the port count and the reference model. R17 to R19 come from a second reading of the plan, and R20 from the row's first global route. All are kept here in the same form.
