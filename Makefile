@@ -217,22 +217,23 @@ $(flow_dir)/%/route.odb: $(flow_dir)/%/grt.odb $(flow_dir)/%/route.stamp
 $(flow_dir)/%/final.stamp: FORCE
 	@STAMP_VALUES="$($*_finish)" $(stamp) $@ flow/openroad/finish.tcl
 
-# ECO of the routed tile on its extracted parasitics: slew, hold at both corners, and only the changed nets routed
-# again; the row top goes to fill straight from routing
-.PHONY: eco-tile
+# ECO of a routed level on its extracted parasitics: slew, hold at both corners, and only the changed nets routed
+# again
+.PHONY: eco-tile eco-row
 eco-tile: $(tile)/eco.odb
+eco-row: $(row)/eco.odb
 
-$(tile)/eco.stamp: FORCE
-	@STAMP_VALUES="$(dfly_tile_eco) $(dfly_tile_route)" $(stamp) $@ $(call post_inputs,dfly_tile) \
+$(flow_dir)/%/eco.stamp: FORCE
+	@STAMP_VALUES="$($*_eco) $($*_route)" $(stamp) $@ $(call post_inputs,$*) \
 	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/detail_route.tcl
 
-$(tile)/eco.odb: $(tile)/route.odb $(tile)/eco.stamp
+$(flow_dir)/%/eco.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/eco.stamp
 	mkdir -p $(@D)/reports
-	env $(call level_env,dfly_tile) IN_ODB=$< OUT_SPEF=$(@D)/route.spef \
+	env $(call level_env,$*) IN_ODB=$< OUT_SPEF=$(@D)/route.spef \
 	  $(openroad) -log $(@D)/5_3_extract.log flow/openroad/extract.tcl > /dev/null
-	env $(call level_env,dfly_tile) CORNERS="SS FF" $(dfly_tile_eco) $(dont_use) IN_ODB=$< SPEF=$(@D)/route.spef \
+	env $(call level_env,$*) CORNERS="SS FF" $($*_eco) $(dont_use) IN_ODB=$< SPEF=$(@D)/route.spef \
 	  OUT_ODB=$(@D)/5_3_eco_placed.odb $(openroad) -log $(@D)/5_3_eco.log flow/openroad/eco.tcl > /dev/null
-	env THREADS=$(FLOW_THREADS) $(dfly_tile_route) IN_ODB=$(@D)/5_3_eco_placed.odb OUT_ODB=$@ \
+	env THREADS=$(FLOW_THREADS) $($*_route) IN_ODB=$(@D)/5_3_eco_placed.odb OUT_ODB=$@ \
 	  DRC_REPORT=$(@D)/reports/eco_drc.rpt $(openroad) -log $(@D)/5_4_eco_route.log flow/openroad/detail_route.tcl > /dev/null
 	grep -E "^eco|RSZ-00(32|34|38)|DRT-0199" $(@D)/5_3_eco.log $(@D)/5_4_eco_route.log > $(@D)/reports/eco.txt
 
@@ -243,10 +244,7 @@ define finish_recipe
 	  echo "clock layers of $*: see $(@D)/reports/clock_layers.txt"
 endef
 
-$(tile)/final.odb: $(flow_dir)/%/final.odb: $(flow_dir)/%/eco.odb $(flow_dir)/%/final.stamp
-	$(finish_recipe)
-
-$(flow_dir)/%/final.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/final.stamp
+$(flow_dir)/%/final.odb: $(flow_dir)/%/eco.odb $(flow_dir)/%/final.stamp
 	$(finish_recipe)
 
 # GDS from the DEF and the kit's cell layouts; the macro has no layout of its own

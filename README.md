@@ -56,7 +56,7 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 | `make ci` | the test command of CI: model tests, `signoff run` of lock, design, bench, coverage and mutants, the tile through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make place-tile`, `make place-row` | the flow through placement (synthesis, scan, floorplan, grid, placement) |
 | `make cts-tile`, `make route-tile`, `make eco-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, the ECO on the routed database, fill, GDS, views one corner a session and the final timing |
-| `make cts-row`, `make route-row`, `make final-row` | the same stages for the row top on the tile's views, without an ECO stage; the row top has been run through its clock tree (F1) |
+| `make cts-row`, `make route-row`, `make eco-row`, `make final-row` | the same stages for the row top on the tile's views; the row top has been run to global route (F1) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks; it stops at the row top's stages until those close |
 | `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
