@@ -386,3 +386,23 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      -
      - 12,150.2
      - `Row top on a 120 um strip <f2_row_strip.rst>`_
+   * - F3
+     - row top on the 120 um strip, allocator region at the strip's foot, nets buffered again by gain, RTL d1fb12d
+     - placement
+     - -39.7
+     - -144.1
+     - +18.5
+     - 204,547 (placement, no tree)
+     -
+     - 13,483.4
+     - `The allocator at the foot of the strip <f3_f5_row_strip_foot.rst>`_
+   * - F4
+     - as F3, routability-driven global placement, RTL 4afd6a1
+     - placement
+     - -58.3
+     - -293.2
+     - +18.5
+     - 126,994 (placement, no tree)
+     -
+     - 13,424.0
+     - `The allocator at the foot of the strip <f3_f5_row_strip_foot.rst>`_
