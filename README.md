@@ -8,7 +8,7 @@ The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros
 
 **The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`). The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F5, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3), and the global route of its placement still overflows, by 126,994 at best so far (F4), mostly in a band along the tiles' north edge. The row top has no detailed route, views or sign-off result, and flat timing across the hierarchy has not been run.
 
-The RTL is frozen at commit 43874d2 (specification, section RTL freeze). One change followed it, at commit d1fb12d, on report lines of run F1.
+The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two changes followed it, at commits d1fb12d and 4afd6a1, each on report lines of run F1 (specification, section RTL freeze).
 
 ## Targets and results
 
