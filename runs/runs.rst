@@ -366,6 +366,16 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0
      - 4,142.1
      - `Tile ECO on the routed database <t6_tile_eco.rst>`_ (SIGNOFF PASS, 27 checks; hold at FF +8.9 ps; recorded in signoff.csv)
+   * - T7
+     - T6's scripts from an empty build folder on a new machine (``make final-tile``, 8 threads)
+     - final and sign-off
+     - +4.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - as T6
+     - this table: every figure of the ECO and final reports equal to T6's (ECO before: setup SS 9.9 ps, hold SS -1.7 ps, hold FF 1.5 ps, 23 slew pins; final hold at FF +5.8 ps); ``signoff run signoff/dfly_tile.toml -j 6 --record`` with signoff 1.6d ends in SIGNOFF PASS (27 checks) and rewrites ``runs/signoff.csv`` unchanged
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
      - global route
