@@ -32,8 +32,9 @@ dfly_row_hold = HOLD_MARGIN=8 HOLD_BUFFER_PERCENT=25 HOLD_DISPLACEMENT=1000,200 
 # The first pass routes without repair on the global route. Its setup misses after the tree are clock gate
 # enables and the allocator loop, which sizing has not closed, and each setup repair of the row takes about
 # an hour (run F1), so fast-corner hold and slew on routed wires are left to a later pass.
+# Layers are assigned by resistance (run F6, see the global route stage).
 dfly_row_route = ROUTE_LAYERS=M2-M7 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ALLOW_CONGESTION=0 \
-  REPAIR_AT_GLOBAL_ROUTE=0
+  REPAIR_AT_GLOBAL_ROUTE=0 ROUTE_RESISTANCE_AWARE=1
 
 # fill
 dfly_row_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*

@@ -48,6 +48,13 @@ set route_options {}
 if {$::env(ALLOW_CONGESTION)} {
   lappend route_options -allow_congestion
 }
+# Layer assignment by resistance: left to itself the router puts long wires on the lowest free layer. In the row
+# top it laid 183 um of a 250 um spine credit net on M2 (46 ohm/um against 12 on M6), and the worst setup path
+# read -544.1 ps on the global route against -76.3 ps on placement (run F6). Only levels that set
+# ROUTE_RESISTANCE_AWARE use it; the tile routes as signed off.
+if {[info exists ::env(ROUTE_RESISTANCE_AWARE)] && $::env(ROUTE_RESISTANCE_AWARE)} {
+  lappend route_options -resistance_aware
+}
 set route_args [list -congestion_iterations 30 -congestion_report_file $::env(CONGESTION_REPORT) {*}$route_options]
 global_route -verbose {*}$route_args
 
