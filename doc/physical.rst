@@ -289,7 +289,7 @@ Two kinds of fenced region hold the row top's cells where their timing needs the
 
 The other cells of the strip are not fenced. Timing-driven global placement puts the column multiplexers with their lane and select registers, the register file, the AXI slave, the level registers, the relay and copy registers and the reset registers. It gathers the column multiplexers near the middle of the strip, where the lanes of all eight tiles meet. Each lane register then drives its column's ``spine_out`` register in the next cycle, so the run back from the middle to the column's pins has a cycle of its own.
 
-The placer does not see the regions. After global placement, each region's members are moved onto it in the order that global placement gave them. The middle region's members are spread evenly over it: they are ranked by height, and within each of 24 bands of rows by their position along the strip. Mapped without this spreading, they kept the placer's crowding, and legalizing moved them by up to 45 um and broke the allocator's loop. The cells of a crossbar column that lie in the middle region slide out of it by its width towards their own column, keeping their shape, and the other cells that lie in a region are mirrored across its nearest free edge. The buffers that the column registers took along are removed and repair buffers those wires afresh. Repair buffers that land in a region join it before each legalizing.
+The placer does not see the regions. After global placement, each region's members are moved onto it in the order that global placement gave them. The middle region's members are spread evenly over it: they are ranked by height, and within each of 24 bands of rows by their position along the strip. Mapped without this spreading, they kept the placer's crowding, and legalizing moved them by up to 45 um and broke the allocator's loop. The cells of a crossbar column that lie in the middle region move above it, keeping their shape, scaled in height to the strip between the region and the column bands, and the other cells that lie in a region are mirrored across its nearest free edge. Until run F9 the column cells slid out sideways by the region's width towards their own column; the four west columns then landed on the register file beside the region, and the global route kept 16,115 of overflow there after 8 iterations (run F6), against none with the same global placement when they move up (run F9). The buffers that the column registers took along are removed and repair buffers those wires afresh. Repair buffers that land in a region join it before each legalizing.
 
 .. list-table:: Regions
    :header-rows: 1

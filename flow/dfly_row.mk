@@ -14,8 +14,11 @@ dfly_row_floorplan = CORE_MARGIN=1.08 TILE_EDGE=6.0 TILE_GAP=8.0 TILE_HALO=1.0 P
 # Routability-driven as well: on the 120 um strip (F2) the placer kept the cells at the foot of the strip, where
 # the global route overflowed by 96,268 while the strip's upper half stayed nearly empty.
 dfly_row_global = PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1 PLACE_ROUTABILITY_DRIVEN=1 FLOP_VT=L
+# The crossbar cells that global placement puts in the middle region leave it upward: slid sideways, the west
+# columns piled onto the register file and 16,115 of overflow stayed after 8 routing iterations (F6); moved up,
+# the same global placement routed without overflow (F9).
 dfly_row_place = REPAIR_SETUP=1 DETAIL_DISPLACEMENT=150,80 FLOP_VT=L SCAN_INVERTER=INVx1_ASAP7_75t_L \
-  FENCE_DENSITY=0.45 FENCE_BANDS=24 \
+  FENCE_DENSITY=0.45 FENCE_BANDS=24 FENCE_COLUMN_EXIT=up \
   SCAN_ENABLE_BUFFER=BUFx4f_ASAP7_75t_L SCAN_ENABLE_FANOUT=24 \
   SCAN_CHAINS=core_clk:32,33,34,35+axi_clk:36
 

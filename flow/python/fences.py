@@ -158,10 +158,17 @@ def main(in_odb, out_odb):
     # A crossbar column's cells in the middle region slide out of it by the region's width towards their own
     # column, keeping their shape. Mirrored cell by cell, a column multiplexer was split over both sides of the
     # region and its select fan-out missed by 262 ps after legalizing (run P21).
+    # Slid sideways, the columns of the west half all landed in the band beside the region, on top of the
+    # register file, and global routing overflowed there (x = 225 to 270 um) after 8 iterations while the strip
+    # above the region stayed almost empty (run F6). With FENCE_COLUMN_EXIT=up they move above the region
+    # instead, scaled in height to the strip between the region and the column bands, still keeping their shape.
     column_centre = {}
+    column_floor = core.yMax()
     for region, box in zip(block.getRegions(), boxes):
         if region.getName().startswith("column_"):
             column_centre[region.getName().split("_")[1]] = (box.xMin() + box.xMax()) // 2
+            column_floor = min(column_floor, box.yMin())
+    exit_up = os.environ.get("FENCE_COLUMN_EXIT", "side") == "up"
 
     for region, box in zip(block.getRegions(), boxes):
         moved = 0
@@ -171,10 +178,16 @@ def main(in_odb, out_odb):
                 continue
             column = re.match(r"gen_column\\?\[(\d)\\?\]\.u_xbar/", inst.getName())
             if region.getName() == "middle" and column:
-                step = box.xMax() - box.xMin()
-                new_x = x - step if column_centre[column.group(1)] < (box.xMin() + box.xMax()) // 2 else x + step
-                if free(new_x, y):
-                    inst.setLocation(new_x, y)
+                if exit_up:
+                    height = inst.getMaster().getHeight()
+                    scale = (column_floor - height - box.yMax()) / (box.yMax() - box.yMin())
+                    new_x, new_y = x, box.yMax() + int((y - box.yMin()) * scale)
+                else:
+                    step = box.xMax() - box.xMin()
+                    new_x = x - step if column_centre[column.group(1)] < (box.xMin() + box.xMax()) // 2 else x + step
+                    new_y = y
+                if free(new_x, new_y):
+                    inst.setLocation(new_x, new_y)
                     moved += 1
                     continue
             width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
