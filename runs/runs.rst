@@ -416,3 +416,43 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      -
      - 13,424.0
      - `The allocator at the foot of the strip <f3_f5_row_strip_foot.rst>`_
+   * - F6
+     - row top as F4 on views of T7's tree stage, by hand at 4 threads
+     - placement, global route probes
+     - -76.3
+     - -350.0
+     - +19.3
+     - 134,319; 25,342 after 3 iterations; 16,115 after 8 (placement, no tree)
+     -
+     - 13,474.9
+     - `Global route with iterations, layers by resistance and the columns above the allocator <f6_f9_row_global_route.rst>`_
+   * - F7
+     - as F6, 12 um between the tiles and the strip, strip 112 um
+     - placement
+     - -78.7
+     - -473.4
+     - +18.4
+     - 132,948 (placement, no tree)
+     -
+     - 13,460.4
+     - `Global route with iterations, layers by resistance and the columns above the allocator <f6_f9_row_global_route.rst>`_
+   * - F8
+     - row top by make on T7's routed views (the committed settings, 8 threads)
+     - placement (clock tree stage not ended)
+     - -58.3
+     - -293.2
+     - +18.5
+     - not run
+     -
+     - 13,424.0
+     - `Global route with iterations, layers by resistance and the columns above the allocator <f6_f9_row_global_route.rst>`_ (placement equal to F4's)
+   * - F9
+     - F6's global placement, crossbar cells leave the middle region upward
+     - placement, global route probe
+     - -76.4
+     - -371.3
+     - +19.3
+     - 0 after 8 iterations (placement, no tree)
+     -
+     - 13,144.1
+     - `Global route with iterations, layers by resistance and the columns above the allocator <f6_f9_row_global_route.rst>`_
