@@ -95,7 +95,7 @@ After 8 iterations, F6's overflow by 45 x 20 um bins (columns from x = 180 um, r
 
 Global placement does not see the middle region, so it puts other cells there, and the fence step then moves them out: 13,704 cells in F6. The crossbar columns of the west half slid out by the region's width, keeping their shape, into the band from x = 212.5 to 309.8 um, where global placement had already put the register file (7,125 cells, 1,022 um2). In F6's placement the spot at x = 225 to 270 um, y = 100 to 180 um holds 3,909 register file cells and about 1,200 cells of each of the columns 0 to 3, at a density of 0.54 (0.70 in its upper half), while the strip above the region holds cells at a density of 0.03. F9 moves those column cells above the region instead, scaled in height to the strip between the region and the column bands. After the fence step the band beside the region falls from 0.34 to 0.24 and the strip above the region rises from 0.03 to 0.32.
 
-With that change alone, F9's global route ends without overflow after its 8 iterations (7 minutes 23 seconds of routing, 2,094,854 um of wire against 2,574,673 um for F6 after 8 iterations), and placement timing stays where F6's was (-76.4 ps against -76.3 ps). The committed settings now move the column cells up (``FENCE_COLUMN_EXIT=up``).
+With that change alone, F9's global route ends without overflow after its 8 iterations (7 minutes 23 seconds of routing, 2,094,854 um of wire against 2,574,673 um for F6 after 8 iterations), and placement timing stays where F6's was (-76.4 ps against -76.3 ps). The same 8-iteration route with layers by resistance also ends without overflow and reads setup at -37.4 ps WNS and -2,370.1 ps TNS on its own parasitics, before any repair (views of the tile's tree stage). The committed settings now move the column cells up (``FENCE_COLUMN_EXIT=up``).
 
 .. image:: dfly_row_place_f9.png
 
@@ -151,4 +151,4 @@ The overflow is the same, since the option only changes which layer each segment
 What was not run
 ----------------
 
-F7 was not routed with iterations. A 30-iteration global route of F6 ran for 2 hours 50 minutes on one core, with its log held back until the end, and was stopped once F9 had routed without overflow. F9 has no clock tree, and its global route was not repeated with layers by resistance before this record. F8's clock tree stage, on T7's routed views, had been running for an hour without ending when this record was written. None of these runs reached detailed routing.
+F7 was not routed with iterations. A 30-iteration global route of F6 ran for 2 hours 50 minutes on one core, with its log held back until the end, and was stopped once F9 had routed without overflow. F9 has no clock tree. F8's clock tree stage, on T7's routed views, had been running for an hour without ending when this record was written. None of these runs reached detailed routing.
