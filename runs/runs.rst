@@ -456,3 +456,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      -
      - 13,144.1
      - `Global route with iterations, layers by resistance and the columns above the allocator <f6_f9_row_global_route.rst>`_
+   * - F10
+     - row top on T7's routed views with the committed fence step (F8's global placement, 8 threads)
+     - placement, global and detailed route probes (clock tree stage in its setup repair at landing)
+     - -71.7
+     - -338.6
+     - +18.5
+     - 0 after 8 iterations (placement, no tree)
+     - 0 (probe on the placed database, no tree)
+     - 13,197.9
+     - `Row top on the routed tile with the columns above the allocator <f10_row_routed_views.rst>`_

@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. The row top has no clock tree on the routed views yet, no detailed route, views or sign-off result, and flat timing across the hierarchy has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. With that fence step on the routed tile's views (F10, placed at -71.7 ps, TNS -338.6 ps, hold +18.5 ps), an 8-iteration global route of the placed row top ends without overflow at -39.9 ps, and a detailed route of that probe ends with no violation after six iterations (2 h 13 min at 6 threads, before the clock tree). F10's clock tree stage was still in its setup repair after 3.5 hours (its enables of the crossbar column gates at -355.0 ps before repair, the same structure as F1's), so the row top has no hold stage, routed database, views or sign-off result on the routed views yet, and flat timing across the hierarchy has not been run.
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two changes followed it, at commits d1fb12d and 4afd6a1, each on report lines of run F1 (specification, section RTL freeze).
 
@@ -17,7 +17,7 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two cha
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 11 (every head alone in the row takes exactly 11) | bench `workload`, `vectors` |
 | Setup at SS with every derate, tile | met | +4.2 ps at sign-off (T6, SIGNOFF PASS); +11.3 ps before the ECO (T5) | runs/runs.rst |
-| Setup at SS with every derate, row top | met | -39.7 ps WNS, -144.1 ps TNS placed on the 120 um strip (F3); -58.3 ps placed by make on the routed tile's views (F8); -205.2 ps on the global route of F6's placement with layers by resistance, before any repair there; -125.0 ps after the hold stage on the 64 um strip (F1) | runs/runs.rst |
+| Setup at SS with every derate, row top | met | -39.7 ps WNS, -144.1 ps TNS placed on the 120 um strip (F3); -58.3 ps placed by make on the routed tile's views (F8); -71.7 ps placed with the columns above the allocator (F10), -39.9 ps on its global route probe; -205.2 ps on the global route of F6's placement with layers by resistance, before any repair there; -125.0 ps after the hold stage on the 64 um strip (F1) | runs/runs.rst |
 | Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed, -20.1 ps after the hold stage with both corners loaded (F1) | runs/runs.rst |
 | SLVT share of cells | at most 25% | tile 0.0% (T6); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (F1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
@@ -27,7 +27,7 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two cha
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
 | Hold buffers | under 10% of cell area | 5.5% of the tile (T6) | `scripts/design_stats.py` |
 | Static IR drop | 1.0% tile, 2.0% row | tile 0.37% (T6 sign-off); row not measured | sign-off `ir` |
-| Line and branch coverage | 90% each | 100% of lines (802 of 802) and 100% of branches (325 of 325) (row bench, `--only lock,design,bench,coverage,mutants -j 6` on the RTL of d1fb12d) | `signoff run --only coverage` |
+| Line and branch coverage | 90% each | 100% of lines (802 of 802) and 100% of branches (325 of 325) (row bench, `--only design,bench,coverage,mutants,size -j 4` with signoff 1.6d on the RTL of 4afd6a1) | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (same run). Survivor 20 holds the allocator's state gate open and changes no pin; the project's `idle_gates` check fails on it | `signoff run --only mutants`, `make check-idle-gates` |
 
 ## Layout of the repository
