@@ -139,5 +139,72 @@ there). As F1's record says, that enable ORs the allocator's grant from the midd
 sees its clock a whole tree ahead of its registers; sizing cannot give back that time, and the RTL change
 that F1 named (an enable from a register beside the gate) has not been made.
 
-At landing the stage had spent 3 hours 30 minutes in its setup repair (``repair_timing -setup``, 100 passes
+At landing the stage had spent more than 4 hours in its setup repair (``repair_timing -setup``, 100 passes
 at most; F1's took about an hour), with nothing new in its log, and no tree-stage database had been written.
+
+Where the tree stage's repair starts
+------------------------------------
+
+To see what the repair works on, a copy of the tree stage ran beside it at 4 threads, with a ``write_db``
+added before ``repair_design`` (an uncommitted copy of ``flow/openroad/row_cts.tcl``). Its tree and pads
+printed the same figures as the stage's own. Its setup repair starts at -318.4 ps over 2,380 endpoints
+(end TNS -121.8 ns). OpenSTA on the copy's database before repair, both corners loaded, placement
+parasitics, SS, counts 1,907 failing endpoints (-102.9 ns), grouped here by the unit of the endpoint and
+of the start point:
+
+.. list-table:: Failing endpoints before the tree stage's repair (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Start
+     - Endpoints
+     - Worst
+     - Sum
+   * - crossbar column registers
+     - tiles 0, 7, 6, 1
+     - 1,041
+     - -118.8
+     - -69,679
+   * - allocator
+     - allocator
+     - 120
+     - -136.8
+     - -12,458
+   * - register file
+     - AXI slave
+     - 166
+     - -130.2
+     - -8,372
+   * - AXI slave
+     - register file
+     - 38
+     - -95.7
+     - -2,404
+   * - tiles' inputs
+     - ``spine_in_*`` ports
+     - 444
+     - -28.5
+     - -4,724
+   * - clock gate enables
+     - columns, AXI slave, tiles 0 and 7, register file
+     - 11
+     - -383.1
+     - -1,599
+   * - crossbar column registers
+     - ``spine_out_credit``, ``spine_out_rx_ready``
+     - 21
+     - -189.4
+     - -2,039
+   * - others (merge unit, global link level registers, allocator, tiles' inputs from the strip)
+     - tiles, columns, ``glv_in``
+     - 66
+     - -117.5
+     - -1,632
+
+The largest class is the lane broadcast: each tile's ``xb_flit`` goes to the lane registers of all eight
+columns. From tile 0 to column 5 the tile's clock-to-output is 604.9 ps (its own tree included), and the
+wire takes twelve ``BUFx3``, ``BUFx4`` and ``BUFx4f`` repeaters, 464.6 ps from the tile pin to the column's
+AND-OR select; the path ends at -117.3 ps. Most of these endpoints start at the end tiles (532 at tile 0,
+377 at tile 7, 122 at tile 6, 10 at tile 1), the farthest from the middle of the row. The worst path from
+the AXI slave into the register file starts at its request address register (``u_axi/request_addr[10]``)
+and ends at the register file's counter gate (``u_regs/u_gate_count``, -169.4 ps).

@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. With that fence step on the routed tile's views (F10, placed at -71.7 ps, TNS -338.6 ps, hold +18.5 ps), an 8-iteration global route of the placed row top ends without overflow at -39.9 ps, and a detailed route of that probe ends with no violation after six iterations (2 h 13 min at 6 threads, before the clock tree). F10's clock tree stage was still in its setup repair after 3.5 hours (its enables of the crossbar column gates at -355.0 ps before repair, the same structure as F1's), so the row top has no hold stage, routed database, views or sign-off result on the routed views yet, and flat timing across the hierarchy has not been run.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. With that fence step on the routed tile's views (F10, placed at -71.7 ps, TNS -338.6 ps, hold +18.5 ps), an 8-iteration global route of the placed row top ends without overflow at -39.9 ps, and a detailed route of that probe ends with no violation after six iterations (2 h 13 min at 6 threads, before the clock tree). F10's clock tree stage was still in its setup repair after more than 4 hours (its enables of the crossbar column gates at -355.0 ps before repair, the same structure as F1's), so the row top has no hold stage, routed database, views or sign-off result on the routed views yet, and flat timing across the hierarchy has not been run.
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two changes followed it, at commits d1fb12d and 4afd6a1, each on report lines of run F1 (specification, section RTL freeze).
 
