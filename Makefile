@@ -177,11 +177,14 @@ stage_report = mkdir -p $(flow_dir)/$(1)/reports; \
       $(openroad) -log $(flow_dir)/$(1)/reports/$(2)_$$mode.log flow/openroad/stage_report.tcl > /dev/null || exit 1; \
   done
 
-# the row top builds its tree around the tiles' own insertion delay
+# the row top builds its tree around the tiles' own insertion delay, and repairs setup on it in a stage of its
+# own; the tile repairs setup in its tree stage
 cts_script = $(if $(filter dfly_row,$(1)),flow/openroad/row_cts.tcl,flow/openroad/cts.tcl)
+cts_inputs = $(call cts_script,$(1)) $(if $(filter dfly_row,$(1)),flow/openroad/row_regions.tcl)
+cts_values = $($(1)_cts) $(if $(filter dfly_row,$(1)),,$($(1)_setup))
 
 $(flow_dir)/%/cts.stamp: FORCE
-	@STAMP_VALUES="$($*_cts) $($*_setup)" $(stamp) $@ $(call post_inputs,$*) $(call cts_script,$*)
+	@STAMP_VALUES="$(call cts_values,$*)" $(stamp) $@ $(call post_inputs,$*) $(call cts_inputs,$*)
 
 $(flow_dir)/%/hold.stamp: FORCE
 	@STAMP_VALUES="$($*_hold) $($*_setup)" $(stamp) $@ $(call post_inputs,$*) flow/openroad/hold.tcl
@@ -190,10 +193,25 @@ $(flow_dir)/%/4_1_tree.odb: $(flow_dir)/%/place.odb $(flow_dir)/%/cts.stamp
 	env $(call level_env,$*) CORNERS="SS FF" $($*_cts) $($*_setup) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
 	  $(openroad) -log $(@D)/4_1_tree.log $(call cts_script,$*) > /dev/null
 
+define hold_recipe
+	env $(call level_env,$(1)) CORNERS="SS FF" $($(1)_hold) $($(1)_setup) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
+	  $(openroad) -log $(@D)/4_3_hold.log flow/openroad/hold.tcl > /dev/null
+	$(call stage_report,$(1),cts,placement)
+endef
+
 $(flow_dir)/%/cts.odb: $(flow_dir)/%/4_1_tree.odb $(flow_dir)/%/hold.stamp
-	env $(call level_env,$*) CORNERS="SS FF" $($*_hold) $($*_setup) $(dont_use) IN_ODB=$< OUT_ODB=$@ \
-	  $(openroad) -log $(@D)/4_2_hold.log flow/openroad/hold.tcl > /dev/null
-	$(call stage_report,$*,cts,placement)
+	$(call hold_recipe,$*)
+
+$(row)/setup.stamp: FORCE
+	@STAMP_VALUES="$(dfly_row_cts) $(dfly_row_setup)" $(stamp) $@ $(call post_inputs,dfly_row) \
+	  flow/openroad/row_setup.tcl flow/openroad/row_regions.tcl
+
+$(row)/4_2_setup.odb: $(row)/4_1_tree.odb $(row)/setup.stamp
+	env $(call level_env,dfly_row) CORNERS="SS FF" $(dfly_row_cts) $(dfly_row_setup) $(dont_use) IN_ODB=$< \
+	  OUT_ODB=$@ $(openroad) -log $(@D)/4_2_setup.log flow/openroad/row_setup.tcl > /dev/null
+
+$(row)/cts.odb: $(row)/4_2_setup.odb $(row)/hold.stamp
+	$(call hold_recipe,dfly_row)
 
 $(flow_dir)/%/grt.stamp: FORCE
 	@STAMP_VALUES="$($*_route) $($*_setup) $($*_hold)" $(stamp) $@ $(call post_inputs,$*) flow/openroad/global_route.tcl

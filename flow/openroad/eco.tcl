@@ -74,7 +74,9 @@ puts "eco: [llength $hold_pins] endpoints at $slow under $::env(ECO_HOLD_MARGIN)
 foreach pin $hold_pins {
   insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
 }
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+# A level with many setup misses bounds the moves of this repair (ECO_SETUP_ITERATIONS), as after its tree.
+set bound [expr {[info exists ::env(ECO_SETUP_ITERATIONS)] ? [list -max_iterations $::env(ECO_SETUP_ITERATIONS)] : {}}]
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning {*}$bound
 report_corners repaired
 
 # legal placement of new and resized cells around the others

@@ -363,23 +363,7 @@ proc pad {iterm added} {
   }
 }
 
-# Clock and pad buffers join no group, and the legalizer keeps cells outside a group out of its region, so
-# each buffer that lands in a region joins its group first, as in placement. Without that and the placement's
-# window, 304 cells could not be legalized (DPL-0036).
-proc join_regions {} {
-  foreach region [$::block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    foreach inst [$::block getInsts] {
-      if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
+source [file dirname [info script]]/row_regions.tcl
 set displacement [split $::env(DETAIL_DISPLACEMENT) ,]
 
 # Three rounds to the same target: the second for what the first left over once its pads were timed, the third
@@ -434,21 +418,6 @@ dict for {inst clock_pin} $gates {
 }
 report_checks -path_delay max -to $enables -group_path_count 10 -format end -digits 1
 
-# Setup here, hold in a session of its own. In C2 the repair removed 1,920 buffers, which left 841 pins over the
-# slew limit (up to 761 ps), and it swapped trunk buffers to SLVT, which moved the strip off its target. The
-# electrical repair now comes first, buffers stay, and the built tree is not touched.
-set tree_cells [lmap inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
-  get_cells [$inst getName]
-}]
-set_dont_touch $tree_cells
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal
-unset_dont_touch $tree_cells
-join_regions
-detailed_placement -max_displacement $displacement
-optimize_mirroring
-check_placement -verbose
-
+# The setup repair is a stage of its own (row_setup.tcl), so that a change to it starts from this database.
 global_connect
 write_db $::env(OUT_ODB)
