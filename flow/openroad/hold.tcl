@@ -13,6 +13,9 @@ source $::env(GRADE_DIR)/layers_$::env(LEVEL).tcl
 set_dont_use [split [string trim $::env(DONT_USE)]]
 estimate_parasitics -placement
 
+# A level with many setup misses bounds the moves of each setup repair (REPAIR_ITERATIONS, see row_setup.tcl).
+set bound [expr {[info exists ::env(REPAIR_ITERATIONS)] ? [list -max_iterations $::env(REPAIR_ITERATIONS)] : {}}]
+
 # Hold buffers crowd the thin band between the macros and the north pins. Where the usual window finds no
 # site, legalizing is repeated with a wider one, and the setup that this stretches is repaired, keeping the hold
 # buffers, and legalized once more.
@@ -21,7 +24,7 @@ proc legalize {} {
     puts "legalizing again with a wider window: $message"
     detailed_placement -max_displacement [split $::env(HOLD_DISPLACEMENT) ,]
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal
+    repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal {*}$::bound
     detailed_placement -max_displacement [split $::env(HOLD_DISPLACEMENT) ,]
   }
 }
