@@ -27,8 +27,9 @@ dfly_row_cts = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_TREE_BUFFER=BUFx8_ASAP7_7
   CTS_BUFFERS=BUFx4_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L \
   FEED_BUFFER=BUFx12f_ASAP7_75t_L FEED_SPAN=90 FEED_OFFSET=8 TAP_SPAN=90 PAD_BUFFER=BUFx2_ASAP7_75t_L \
   DETAIL_DISPLACEMENT=150,80
-# The repair after the tree moves about one cell every two seconds here, so its moves are bounded (row_setup.tcl):
-# 600 take about 20 minutes at 8 threads.
+# The repair after the tree moves about one cell every two seconds here, so its moves are bounded (row_setup.tcl).
+# The bound ends only the repair's first phase: in F11 that phase stopped at 600 moves and the later phases ran on
+# to 2,700, 66 minutes in all at 8 threads (-318.4 ps / -109.0 ns to -149.1 ps / -41.5 ns).
 dfly_row_setup = SETUP_MARGIN=10 REPAIR_PASSES=100 REPAIR_ITERATIONS=600
 dfly_row_hold = HOLD_MARGIN=8 HOLD_BUFFER_PERCENT=25 HOLD_DISPLACEMENT=1000,200 HOLD_CELLS=HB*xp67_ASAP7_75t_* \
   HOLD_CELL_SETUP_MARGIN=30 SLEW_MARGIN=20

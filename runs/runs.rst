@@ -466,3 +466,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0 (probe on the placed database, no tree)
      - 13,197.9
      - `Row top on the routed tile with the columns above the allocator <f10_row_routed_views.rst>`_
+   * - F11
+     - F10's placement through the split tree stage (setup repair bounded), hold, global and detailed route; 8 threads to the setup stage, 14 after
+     - detailed route (ECO stage running at landing)
+     - -132.0 (global route parasitics)
+     - -43,236.5
+     - +0.4 (FF -15.2)
+     - 0 after 9 iterations
+     - 0 after 30 iterations
+     - 14,157.2
+     - `Row top from the clock tree onward, with a bounded setup repair <f11_row_tree_to_route.rst>`_
