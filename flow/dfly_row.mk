@@ -46,4 +46,8 @@ dfly_row_route = ROUTE_LAYERS=M2-M7 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 AL
 dfly_row_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*
 
 # ECO on the routed row top, as on the tile
-dfly_row_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SETUP_ITERATIONS=300
+# The row's fast-corner hold is first repaired here (no repair at global route): on F11's routed database 1,308
+# endpoints at FF (-36.5 ps) took the tile's cap of 1% of the cells (1,093 buffers) and stopped the stage
+# with RSZ-0060, so the row allows 5%.
+dfly_row_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SETUP_ITERATIONS=300 \
+  ECO_HOLD_BUFFER_PERCENT=5

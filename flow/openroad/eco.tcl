@@ -57,8 +57,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # hold at the fast corner under its own derates, where the slow corner reads optimistic and is left alone
 set fast [lindex $::env(CORNERS) end]
 source $::env(GRADE_DIR)/$fast.sdc
+# At most ECO_HOLD_BUFFER_PERCENT of the cells (1 unless set) may be added; reaching it stops the stage (RSZ-0060).
+set hold_percent [expr {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 1}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
-  -max_buffer_percent 1
+  -max_buffer_percent $hold_percent
 source $::env(GRADE_DIR)/[lindex $::env(CORNERS) 0].sdc
 
 # Hold at the slow corner gets one buffer ahead of each endpoint under the margin. repair_timing would also
