@@ -155,7 +155,23 @@ allocator, and the eight tiles below. Repeater chains (blue) run in straight dia
 of the strip to the tiles at both ends; they carry the tiles' lanes to the far columns and back, the largest
 class of setup misses after the tree (F10's record).
 
-At landing the ECO stage (extraction in 10 minutes, then ``flow/openroad/eco.tcl`` and the incremental
-route) was running, with fill, GDS, final extraction and final reports, the sign-off run without the deck
-checks and then the whole sign-off run queued after it at 14 threads. None of them had ended, so the row
-top has no routed timing on extracted parasitics, no GDS and no sign-off result in this record.
+ECO stage
+---------
+
+The ECO stage extracts the routed database (10 minutes) and times it on those parasitics, each corner under
+its own derates. Before any change it read (``5_3_eco.log``)::
+
+   eco before: setup SS -158.8 ps, hold SS -49.9 ps, hold FF -36.5 ps, 9919 pins over the slew limit
+
+Its electrical repair fixed 3,680 nets with 2,609 buffers and 488 resized cells. The fast-corner hold repair
+then found 1,308 endpoints, put in 1,093 buffers (-12.9 ps left, TNS -253.2 ps, worst at
+``u_tile_6/port_in_flit[75]``) and stopped the stage with RSZ-0060: the tile's cap of 1% of the cells, which
+the stage passes to ``repair_timing -max_buffer_percent``, was reached. The stage failed so twice (make
+``eco-row`` and then ``final-row``, which began the stage again). The row now allows 5%
+(``ECO_HOLD_BUFFER_PERCENT``, commit 012449b; the tile keeps 1%), because the row's fast-corner hold is first
+repaired here. The slow corner's hold of -49.9 ps is larger than the one ``BUFx2`` that the stage puts ahead
+of each such endpoint can give (about 17 ps), so part of it will stay.
+
+At landing that ECO stage was running again, with fill, GDS, final extraction and final reports, the sign-off
+run without the deck checks and then the whole sign-off run queued after it at 14 threads. None of them had
+ended, so the row top has no repaired timing, no GDS and no sign-off result in this record.
