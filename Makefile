@@ -243,7 +243,7 @@ eco-row: $(row)/eco.odb
 
 $(flow_dir)/%/eco.stamp: FORCE
 	@STAMP_VALUES="$($*_eco) $($*_route)" $(stamp) $@ $(call post_inputs,$*) \
-	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/detail_route.tcl
+	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/row_regions.tcl flow/openroad/detail_route.tcl
 
 $(flow_dir)/%/eco.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/eco.stamp
 	mkdir -p $(@D)/reports

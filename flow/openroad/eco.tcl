@@ -95,7 +95,32 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+# Buffers that the repairs put inside a region join its group first, as after the tree (row_regions.tcl; a
+# level without regions is left as it is). Without that, F11's row top had 48 cells that the legalizer could not
+# place around the locked ones (DPL-0036), 35 of them buffers of the allocator's nets.
+source [file dirname [info script]]/row_regions.tcl
+join_regions
+# Where a new cell still finds no site around the locked ones, every cell is legalized, and the unchanged cells
+# that this moves are counted as changed, so that their nets are routed again.
+set origins [dict create]
+foreach inst $locked {
+  dict set origins [$inst getName] [$inst getLocation]
+}
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalizing again with every cell free: $message"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  set moved 0
+  foreach inst $locked {
+    if {[$inst getLocation] ne [dict get $origins [$inst getName]]} {
+      lappend changed $inst
+      incr moved
+    }
+  }
+  puts "eco: $moved unchanged cells moved"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -106,7 +131,7 @@ foreach inst $changed {
     incr added
   }
 }
-puts "eco: [expr {[llength $changed] - $added}] cells resized, $added added"
+puts "eco: [expr {[llength $changed] - $added}] cells resized or moved, $added added"
 
 # nets to route again: new nets, nets whose pins changed and nets on a moved or resized cell
 set reroute [dict create]
