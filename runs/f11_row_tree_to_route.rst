@@ -172,6 +172,56 @@ the stage passes to ``repair_timing -max_buffer_percent``, was reached. The stag
 repaired here. The slow corner's hold of -49.9 ps is larger than the one ``BUFx2`` that the stage puts ahead
 of each such endpoint can give (about 17 ps), so part of it will stay.
 
-At landing that ECO stage was running again, with fill, GDS, final extraction and final reports, the sign-off
-run without the deck checks and then the whole sign-off run queued after it at 14 threads. None of them had
-ended, so the row top has no repaired timing, no GDS and no sign-off result in this record.
+ECO stage with the 5% cap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the cap at 5% (make ``eco-row``, 14 threads) the stage read the same figures before any change and
+repaired in this order (``5_3_eco.log``):
+
+.. list-table:: F11's ECO repairs on extracted parasitics (14 threads)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - electrical repair
+     - 3,680 nets, 2,609 buffers, 488 resized; 1,294 pins over the slew limit left at the end of the stage
+   * - hold at FF
+     - 1,308 endpoints, 1,541 buffers and 3 resized; -36.5 ps to +6.0 ps (the margin)
+   * - hold at SS
+     - 108 endpoints under 6 ps, one ``BUFx2`` ahead of each
+   * - setup at SS (300 moves bound)
+     - 1,690 endpoints; -158.8 ps to -111.3 ps, end TNS -98.6 ns to -41.9 ns over 1,160 endpoints; 3,752
+       resized (468 up, 3,284 Vt swaps), 82 buffers
+
+After them the stage read::
+
+   eco repaired: setup SS -111.3 ps, hold SS -23.7 ps, hold FF -3.6 ps, 1294 pins over the slew limit
+
+The setup repair took back part of the fast corner's hold (+6.0 to -3.6 ps), and the slow corner's hold is
+-23.7 ps after one buffer on each endpoint. These are estimates before the changed nets are routed; the nets
+that the repairs change are timed on placement estimates (the stage's comment gives the reason).
+
+Legalizing then failed (DPL-0036) on 48 of 7,560 changed cells, 35 of them buffers of the allocator's nets
+(22 ``wire``, 10 ``load_slew``, 3 ``split``), the others 6 ``wire``, 5 ``hold`` and 2 ``eco_hold`` buffers. The
+stage locks every unchanged cell, and the repairs' buffers join no group, so a buffer inside a region could
+only be placed outside it, beyond the legalizer's window. Commit 5b5c57d makes them join the region's group
+first, as the tree stage does (``join_regions``), with a fallback that frees every cell and routes again the
+nets of those it moves.
+
+The stage then legalized, and its ``global_route -end_incremental`` of the changed nets ran on one thread from
+about 06:08 UTC (the stage began at 05:36, and the copy below took 32 minutes to the same point); at 09:00 UTC
+it had not ended (process 3 h 24 min old, 5 h 4 min of CPU) and was stopped.
+A copy of the stage with its output flushed and stopped before that route (8 threads, outside make) gave the
+same repair figures as the 14-thread run and::
+
+   Total Placement Failures:          0   (6,624 cells)
+   eco: 4167 cells resized or moved, 4340 added
+   eco: 16234 nets routed again
+
+so the fallback was not needed. Why the incremental route of 16,234 nets does not end was not found. The
+stage's session sets neither the layer adjustment (0.25) nor the assignment by resistance that the global
+route stage uses; whether the router loaded the routed database's guides was not checked. At landing a
+probe outside make was running a full global route of that legalized copy with the global route stage's
+script, then a detailed route on it, to see whether that path ends and how long it takes.
+
+The row top therefore has no routed repaired database, no GDS and no sign-off result in this record.

@@ -468,7 +468,7 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Row top on the routed tile with the columns above the allocator <f10_row_routed_views.rst>`_
    * - F11
      - F10's placement through the split tree stage (setup repair bounded), hold, global and detailed route; 8 threads to the setup stage, 14 after
-     - detailed route; ECO stopped at its hold cap (RSZ-0060), running again at landing
+     - detailed route; ECO stopped at its hold cap (RSZ-0060), then at legalizing (DPL-0036, 48 cells); with both mended its incremental route of 16,234 nets had not ended after about 2 h 50 min and was stopped (ECO's estimate before that route: -111.3 ps, hold -23.7 SS / -3.6 FF)
      - -132.0 (global route parasitics)
      - -43,236.5
      - +0.4 (FF -15.2)
