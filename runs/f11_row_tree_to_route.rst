@@ -218,10 +218,34 @@ same repair figures as the 14-thread run and::
    eco: 4167 cells resized or moved, 4340 added
    eco: 16234 nets routed again
 
-so the fallback was not needed. Why the incremental route of 16,234 nets does not end was not found. The
-stage's session sets neither the layer adjustment (0.25) nor the assignment by resistance that the global
-route stage uses; whether the router loaded the routed database's guides was not checked. At landing a
-probe outside make was running a full global route of that legalized copy with the global route stage's
-script, then a detailed route on it, to see whether that path ends and how long it takes.
+so the fallback was not needed. Why the incremental route of 16,234 nets does not end was not found; the
+router's maintainers name incremental global routing that can take thousands of iterations (OpenROAD issue
+"Speed up global route"). The stage's session sets neither the layer adjustment nor the assignment by
+resistance that the global route stage uses.
 
-The row top therefore has no routed repaired database, no GDS and no sign-off result in this record.
+Two probes outside make then ran the global route stage's own script (``flow/openroad/global_route.tcl``,
+8 threads) on that legalized copy, whose changed nets have no wires while the others keep theirs. The router
+counts the kept wires as used capacity and routes only the 16,234 nets without wires:
+
+.. list-table:: Global route of the ECO's changed nets on the routed row top (probes)
+   :header-rows: 1
+
+   * - Layer adjustment
+     - Result
+     - Time
+   * - 0.25 (the global route stage's)
+     - overflow 172 after 30 iterations (GRT-0116, the stage fails); 592,920 um; the overflow lies in the
+       allocator's part of the strip (x 276 to 390 um, y 107 to 126 um), in gcells where the kept wires leave a
+       capacity of 0 to 10
+     - 29 min
+   * - 0
+     - overflow 0 after 17 iterations; 459,249 um
+     - 12 min
+
+Since the kept wires already take their share of each gcell, the adjustment that reserves room for the
+detailed router in an empty block counts twice here. A detailed route of the second probe was running at
+landing; whether it ends clean, and in how long, is not known yet.
+
+The row top therefore has no routed repaired database, no GDS and no sign-off result in this record. The
+next ECO of the row routes its changed nets with a full global route of the unrouted nets at no adjustment,
+instead of ``-end_incremental``, if that detailed route ends clean.
