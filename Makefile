@@ -241,9 +241,16 @@ $(flow_dir)/%/final.stamp: FORCE
 eco-tile: $(tile)/eco.odb
 eco-row: $(row)/eco.odb
 
+# A level whose ECO settings hold ECO_GLOBAL_ROUTE=separate routes the changed nets globally with the global
+# route stage's script, at the layer adjustment ECO_LAYER_ADJUSTMENT, in a session of its own.
+eco_separate = $(filter ECO_GLOBAL_ROUTE=separate,$($(1)_eco))
+eco_adjustment = $(patsubst ECO_LAYER_ADJUSTMENT=%,%,$(filter ECO_LAYER_ADJUSTMENT=%,$($(1)_eco)))
+eco_routed = $(if $(call eco_separate,$(1)),5_3_eco_grt.odb,5_3_eco_placed.odb)
+
 $(flow_dir)/%/eco.stamp: FORCE
 	@STAMP_VALUES="$($*_eco) $($*_route)" $(stamp) $@ $(call post_inputs,$*) \
-	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/row_regions.tcl flow/openroad/detail_route.tcl
+	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/row_regions.tcl flow/openroad/detail_route.tcl \
+	  $(if $(call eco_separate,$*),flow/openroad/global_route.tcl)
 
 $(flow_dir)/%/eco.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/eco.stamp
 	mkdir -p $(@D)/reports
@@ -251,9 +258,14 @@ $(flow_dir)/%/eco.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/eco.stamp
 	  $(openroad) -log $(@D)/5_3_extract.log flow/openroad/extract.tcl > /dev/null
 	env $(call level_env,$*) CORNERS="SS FF" $($*_eco) $(dont_use) IN_ODB=$< SPEF=$(@D)/route.spef \
 	  OUT_ODB=$(@D)/5_3_eco_placed.odb $(openroad) -log $(@D)/5_3_eco.log flow/openroad/eco.tcl > /dev/null
-	env THREADS=$(FLOW_THREADS) $($*_route) IN_ODB=$(@D)/5_3_eco_placed.odb OUT_ODB=$@ \
+	$(if $(call eco_separate,$*),env $(call level_env,$*) CORNERS="SS FF" $($*_route) $($*_setup) $($*_hold) \
+	  $(dont_use) LAYER_ADJUSTMENT=$(call eco_adjustment,$*) REPAIR_AT_GLOBAL_ROUTE=0 IN_ODB=$(@D)/5_3_eco_placed.odb \
+	  OUT_ODB=$(@D)/5_3_eco_grt.odb CONGESTION_REPORT=$(@D)/reports/eco_congestion.rpt \
+	  $(openroad) -log $(@D)/5_3_eco_grt.log flow/openroad/global_route.tcl > /dev/null)
+	env THREADS=$(FLOW_THREADS) $($*_route) IN_ODB=$(@D)/$(call eco_routed,$*) OUT_ODB=$@ \
 	  DRC_REPORT=$(@D)/reports/eco_drc.rpt $(openroad) -log $(@D)/5_4_eco_route.log flow/openroad/detail_route.tcl > /dev/null
 	grep -E "^eco|RSZ-00(32|34|38)|DRT-0199" $(@D)/5_3_eco.log $(@D)/5_4_eco_route.log > $(@D)/reports/eco.txt
+	$(if $(call eco_separate,$*),grep -E "^Total|GRT-0096|GRT-0018|GRT-0116" $(@D)/5_3_eco_grt.log >> $(@D)/reports/eco.txt)
 
 define finish_recipe
 	env THREADS=$(FLOW_THREADS) $($*_finish) IN_ODB=$< OUT_ODB=$@ OUT_DEF=$(@D)/final.def \

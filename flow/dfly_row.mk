@@ -49,5 +49,8 @@ dfly_row_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*
 # The row's fast-corner hold is first repaired here (no repair at global route): on F11's routed database 1,308
 # endpoints at FF (-36.5 ps) took the tile's cap of 1% of the cells (1,093 buffers) and stopped the stage
 # with RSZ-0060, so the row allows 5%.
+# The changed nets are routed globally in a session of their own with the global route stage's script, at no
+# layer adjustment: the stage's incremental route of F11's 16,234 changed nets had not ended after 2 h 50 min,
+# and the script routed them around the kept wires without overflow in 12 minutes at 0 and with 172 at 0.25.
 dfly_row_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SETUP_ITERATIONS=300 \
-  ECO_HOLD_BUFFER_PERCENT=5
+  ECO_HOLD_BUFFER_PERCENT=5 ECO_GLOBAL_ROUTE=separate ECO_LAYER_ADJUSTMENT=0

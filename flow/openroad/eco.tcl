@@ -155,7 +155,15 @@ foreach name [dict keys $reroute] {
   }
 }
 puts "eco: [dict size $reroute] nets routed again"
-global_route -end_incremental
+# A level that sets ECO_GLOBAL_ROUTE=separate routes these nets in a session of its own with the global route
+# stage's script, which routes only the nets without wires and counts the kept wires as used. On F11's row top
+# the incremental route here had not ended after 2 h 50 min on one thread, where that script routed the same
+# 16,234 nets without overflow in 12 minutes at no layer adjustment.
+if {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "separate"} {
+  puts "eco: changed nets left to the global route session"
+} else {
+  global_route -end_incremental
+}
 
 global_connect
 write_db $::env(OUT_ODB)
