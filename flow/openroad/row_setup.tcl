@@ -24,8 +24,9 @@ repair_design
 # The repair works on the failing endpoints worst first, at about one move every two seconds on this level
 # (2,144 endpoints at the start in F10's tree, two corners, four threads). Unbounded, F10's stage was still
 # repairing after 5 h 50 min; most of its misses are lane broadcasts from the end tiles to the far crossbar
-# columns, whose wire sizing does not close. REPAIR_ITERATIONS bounds the moves, so the worst endpoints get
-# them and the stage ends; the count, not the clock, bounds it, so the result repeats at a fixed thread count.
+# columns, whose wire sizing does not close. REPAIR_ITERATIONS bounds the moves of the repair's first phase
+# only, so the worst endpoints get them; the later phases ran on to 2,700 moves in F11 (66 minutes at eight
+# threads). The count, not the clock, bounds it, so the result repeats at a fixed thread count.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
   -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -verbose
 unset_dont_touch $tree_cells
