@@ -510,10 +510,68 @@ module dfly_row_tb;
                          accepted - release_cycle));
   endfunction
 
-  // credits flow once CONTROL.ENABLE is set, within eight cycles of the write
+  // Credits flow once CONTROL.ENABLE is set, within eight cycles of the write. The write reaches every tile
+  // in the same cycle, and when it sets the bit from clear, every tile that owes credits on a live loop must
+  // send its first one in one common cycle.
   task automatic set_enable(bit enable);
-    write_expect(A_CONTROL, 32'(enable));
-    wait_cycles(14);
+    bit     from_clear;
+    bit     written;
+    bit     owes_in [TILES];
+    bit     owes_spine [TILES];
+    longint first_in [TILES];
+    longint first_spine [TILES];
+    longint cycle;
+
+    cycle = now();
+    from_clear = enable && !env.enable_possible(cycle);
+    for (int t = 0; t < TILES; t++) begin
+      owes_in[t] = 1'b0;
+      owes_spine[t] = 1'b0;
+      first_in[t] = -1;
+      first_spine[t] = -1;
+      for (int v = 0; v < VCS; v++) begin
+        if (cycle > env.link_in_from[t] + 4 && port_in_rx_ready[t] &&
+            LINK_DEPTH + env.in_departed_ring[t][v][(cycle - 6) % 8] > env.in_credit_total[t][v])
+          owes_in[t] = 1'b1;
+        if (cycle > env.spine_from[t] + 4 && spine_in_rx_ready[t] &&
+            env.link_credit_ring[t][v][(cycle - 5) % 8] > env.spine_credit_total[t][v])
+          owes_spine[t] = 1'b1;
+      end
+    end
+
+    written = 1'b0;
+    fork
+      begin
+        write_expect(A_CONTROL, 32'(enable));
+        wait_cycles(14);
+        written = 1'b1;
+      end
+      while (!written) begin
+        @(negedge core_clk);
+        for (int t = 0; t < TILES; t++) begin
+          if (first_in[t] < 0 && port_in_credit[t*VCS +: VCS] != '0) first_in[t] = edge_count;
+          if (first_spine[t] < 0 && spine_in_credit[t*VCS +: VCS] != '0) first_spine[t] = edge_count;
+        end
+      end
+    join
+
+    // first credits against the lowest owing tile
+    if (from_clear) begin
+      int in_reference;
+      int spine_reference;
+      in_reference = -1;
+      spine_reference = -1;
+      for (int t = 0; t < TILES; t++) begin
+        if (owes_in[t] && in_reference < 0) in_reference = t;
+        else if (owes_in[t] && first_in[t] != first_in[in_reference])
+          env.fail($sformatf("CONTROL.ENABLE set: first port_in credit of tile %0d in cycle %0d, of tile %0d in %0d",
+                             t, first_in[t], in_reference, first_in[in_reference]));
+        if (owes_spine[t] && spine_reference < 0) spine_reference = t;
+        else if (owes_spine[t] && first_spine[t] != first_spine[spine_reference])
+          env.fail($sformatf("CONTROL.ENABLE set: first spine_in credit of tile %0d in cycle %0d, of tile %0d in %0d",
+                             t, first_spine[t], spine_reference, first_spine[spine_reference]));
+      end
+    end
   endtask
 
   task automatic set_fade(int interval);

@@ -28,7 +28,7 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two cha
 | Hold buffers | under 10% of cell area | 5.5% of the tile (T6) | `scripts/design_stats.py` |
 | Static IR drop | 1.0% tile, 2.0% row | tile 0.37% (T6 sign-off); row not measured | sign-off `ir` |
 | Line and branch coverage | 90% each | 100% of lines (802 of 802) and 100% of branches (325 of 325) (row bench, `--only design,bench,coverage,mutants,size -j 4` with signoff 1.6d on the RTL of 4afd6a1) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (same run). Survivor 20 holds the allocator's state gate open and changes no pin; the project's `idle_gates` check fails on it | `signoff run --only mutants`, `make check-idle-gates` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (`signoff run --only design,bench,coverage,mutants -j 4` with signoff 1.6d on the testbench of this commit's parent plus its first-credit check; lines and branches stayed at 100%). Survivor 13 (tile 3 loading its configuration a cycle early) is caught by the check that every tile owing credits sends its first one in the same cycle after `CONTROL.ENABLE` is set. Survivor 20 holds the allocator's state gate open and changes no pin; the project's `idle_gates` check fails on it. Survivors 103 and 107 change no port either: 103 loads the route stage's data registers while no flit is in them, and every reader of those registers is qualified by the stage's valid bit; 107 rewrites the router's own row of the merge table every cycle, which differs from the design only in the cycle after a `ROUTER` write, while the specification allows no traffic | `signoff run --only mutants`, `make check-idle-gates` |
 
 ## Layout of the repository
 
