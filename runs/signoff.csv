@@ -1,11 +1,11 @@
 name,figure,value
-dfly_tile,bench_cycles,1543
+dfly_tile,bench_cycles,1544
 dfly_tile,bench_head_latency_max_cycles,11
-dfly_tile,bench_idle_window_end_ns,2688
-dfly_tile,bench_idle_window_start_ns,236.7
+dfly_tile,bench_idle_window_end_ns,2689
+dfly_tile,bench_idle_window_start_ns,237.6
 dfly_tile,bench_row_flits_per_cycle,8
-dfly_tile,bench_workload_window_end_ns,1367.8
-dfly_tile,bench_workload_window_start_ns,424.8
+dfly_tile,bench_workload_window_end_ns,1368.8
+dfly_tile,bench_workload_window_start_ns,425.8
 dfly_tile,cell_area_um2,4106.41
 dfly_tile,core_area_um2,8263.55
 dfly_tile,die_area_um2,8665.03
@@ -13,7 +13,7 @@ dfly_tile,excepted_endpoints,0
 dfly_tile,exceptions,1
 dfly_tile,hold_slack_ns,0.006392
 dfly_tile,period_ns,0.943
-dfly_tile,power_mw,13.2413
+dfly_tile,power_mw,13.2372
 dfly_tile,setup_slack_ns,0.004223
 dfly_tile,synth_cells,21487
 dfly_tile,timed_endpoints,19381
