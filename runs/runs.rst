@@ -376,6 +376,16 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0
      - as T6
      - this table: every figure of the ECO and final reports equal to T6's (ECO before: setup SS 9.9 ps, hold SS -1.7 ps, hold FF 1.5 ps, 23 slew pins; final hold at FF +5.8 ps); ``signoff run signoff/dfly_tile.toml -j 6 --record`` with signoff 1.6d ends in SIGNOFF PASS (27 checks) and rewrites ``runs/signoff.csv`` unchanged
+   * - T8
+     - T6's scripts from an empty build folder on another new machine (``make final-tile``, 8 threads, 1 h 24 min), with the row's ECO option added to the ECO script
+     - final and sign-off
+     - +4.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - as T6
+     - this table: ECO and final figures equal to T6's and T7's (ECO before: 9.9 / -1.7 / 1.5 ps, 23 slew pins; final hold at FF +5.8 ps), views as inputs of the row; ``signoff run signoff/dfly_tile.toml -j 6 --record`` with signoff 1.6d ends in SIGNOFF PASS (27 checks); in ``runs/signoff.csv`` only the bench's windows (one cycle later, new first-credit check) and power (13.237 against 13.241 mW) changed
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
      - global route
