@@ -39,9 +39,14 @@ Stages reached
      - 76 minutes
      - -318.4 ps / -109.0 ns to -149.1 ps / -41.5 ns over 1,506 endpoints, 5,419 resized, 48 buffers
      - F11: equal
+   * - hold stage
+     - 34 minutes with its reports (14 threads, CI beside it)
+     - 2,365 + 16 + 1 hold cells, DPL-0036 and the wide legalizing as in F11; after it SS setup -147.6 ps (TNS
+       -19,048.6 ps), hold -11.8 ps at SS and -17.3 ps at FF (``reports/cts_func.txt``)
+     - F11: equal
 
-Placement and the setup stage repeat F10 and F11 to the printed digit at the same thread counts, so the
-routed result of F11 stands for these scripts up to its ECO stage. The hold stage and the global route were
+Placement, the tree, the setup stage and the hold stage repeat F10 and F11 to the printed digit at the same
+thread counts, so F11's routed result stands for these scripts up to its ECO stage. The global route was
 running at landing.
 
 What failed or went unchecked

@@ -488,11 +488,11 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Row top from the clock tree onward, with a bounded setup repair <f11_row_tree_to_route.rst>`_
    * - F12
      - the row top from synthesis on T8's views on a new machine, ECO route by the global route stage's script; 8 threads to the setup stage, 14 after
-     - setup repair after the tree (hold stage and global route running at landing)
-     - -149.1 (placement parasitics)
-     - -41,478.9
-     - +18.5 placed
+     - hold stage (global route running at landing)
+     - -147.6 (placement parasitics, after the hold stage)
+     - -19,048.6
+     - -11.8 (FF -17.3)
      -
      -
      - not measured
-     - `Row top rebuilt on a new machine <f12_row_new_machine.rst>`_ (placement, tree and setup stage equal to F10 and F11)
+     - `Row top rebuilt on a new machine <f12_row_new_machine.rst>`_ (placement, tree, setup and hold stages equal to F10 and F11)

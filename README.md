@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. With that fence step on the routed tile's views (F10, placed at -71.7 ps, TNS -338.6 ps, hold +18.5 ps), an 8-iteration global route of the placed row top ends without overflow at -39.9 ps, and a detailed route of that probe ends with no violation after six iterations (2 h 13 min at 6 threads, before the clock tree). F10's clock tree stage was still in its setup repair after more than 4 hours, so the row's tree stage is now split: the tree is saved, and its setup repair is a stage of its own with the repair's first phase bounded to 600 moves. From F10's placement, run F11 took the row top through that repair (66 minutes, -318.4 ps / -109.0 ns to -149.1 ps / -41.5 ns), the hold stage (24 minutes, 2,382 hold cells), a global route without overflow after 9 iterations (-132.0 ps, TNS -43,236.5 ps, hold -15.2 ps at FF, 7,524 pins over the slew limit on its parasitics) and a detailed route with no violation after 30 iterations (2 h 25 min at 14 threads). On its extracted parasitics, before the ECO, the routed row top reads -158.8 ps of setup at SS, hold -49.9 ps at SS and -36.5 ps at FF, and 9,919 pins over the slew limit; the ECO stage stopped first at its hold buffer cap (now 5% for the row), then at legalizing 48 buffers inside the regions (now joined to the regions' groups). With both mended, its repairs read -111.3 ps of setup at SS, hold -23.7 ps at SS and -3.6 ps at FF before the changed nets are routed again, but its incremental global route of those 16,234 nets had not ended after about 2 h 50 min on one thread and was stopped. A full global route of only those nets, around the kept wires, ended without overflow in 12 minutes at no layer adjustment and overflowed by 172 at the global route stage's 0.25 (probes outside make, F11 record). The row top therefore has no routed repaired database, GDS, views or sign-off result yet, and flat timing across the hierarchy has not been run. The ECO stage now routes its changed nets that way (commit 140f4ff). On a new machine the tile was built again from an empty folder (T8, SIGNOFF PASS with the same figures), and the row top again from synthesis (F12): its placement, tree and setup stage repeated F10 and F11 to the printed digit, and its hold stage was running when this was written.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. With that fence step on the routed tile's views (F10, placed at -71.7 ps, TNS -338.6 ps, hold +18.5 ps), an 8-iteration global route of the placed row top ends without overflow at -39.9 ps, and a detailed route of that probe ends with no violation after six iterations (2 h 13 min at 6 threads, before the clock tree). F10's clock tree stage was still in its setup repair after more than 4 hours, so the row's tree stage is now split: the tree is saved, and its setup repair is a stage of its own with the repair's first phase bounded to 600 moves. From F10's placement, run F11 took the row top through that repair (66 minutes, -318.4 ps / -109.0 ns to -149.1 ps / -41.5 ns), the hold stage (24 minutes, 2,382 hold cells), a global route without overflow after 9 iterations (-132.0 ps, TNS -43,236.5 ps, hold -15.2 ps at FF, 7,524 pins over the slew limit on its parasitics) and a detailed route with no violation after 30 iterations (2 h 25 min at 14 threads). On its extracted parasitics, before the ECO, the routed row top reads -158.8 ps of setup at SS, hold -49.9 ps at SS and -36.5 ps at FF, and 9,919 pins over the slew limit; the ECO stage stopped first at its hold buffer cap (now 5% for the row), then at legalizing 48 buffers inside the regions (now joined to the regions' groups). With both mended, its repairs read -111.3 ps of setup at SS, hold -23.7 ps at SS and -3.6 ps at FF before the changed nets are routed again, but its incremental global route of those 16,234 nets had not ended after about 2 h 50 min on one thread and was stopped. A full global route of only those nets, around the kept wires, ended without overflow in 12 minutes at no layer adjustment and overflowed by 172 at the global route stage's 0.25 (probes outside make, F11 record). The row top therefore has no routed repaired database, GDS, views or sign-off result yet, and flat timing across the hierarchy has not been run. The ECO stage now routes its changed nets that way (commit 140f4ff). On a new machine the tile was built again from an empty folder (T8, SIGNOFF PASS with the same figures), and the row top again from synthesis (F12): its placement, tree, setup and hold stages repeated F10 and F11 to the printed digit, and its global route was running when this was written.
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two changes followed it, at commits d1fb12d and 4afd6a1, each on report lines of run F1 (specification, section RTL freeze).
 
