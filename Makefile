@@ -252,20 +252,30 @@ $(flow_dir)/%/eco.stamp: FORCE
 	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/row_regions.tcl flow/openroad/detail_route.tcl \
 	  $(if $(call eco_separate,$*),flow/openroad/global_route.tcl)
 
-$(flow_dir)/%/eco.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/eco.stamp
+# The ECO saves a database after each of its sessions, so that a stopped detailed route starts again from the
+# routed changed nets: repairs on the extracted parasitics, the separate global route where the level asks for
+# it, then the detailed route.
+$(flow_dir)/%/5_3_eco_placed.odb: $(flow_dir)/%/route.odb $(flow_dir)/%/eco.stamp
 	mkdir -p $(@D)/reports
 	env $(call level_env,$*) IN_ODB=$< OUT_SPEF=$(@D)/route.spef \
 	  $(openroad) -log $(@D)/5_3_extract.log flow/openroad/extract.tcl > /dev/null
 	env $(call level_env,$*) CORNERS="SS FF" $($*_eco) $(dont_use) IN_ODB=$< SPEF=$(@D)/route.spef \
-	  OUT_ODB=$(@D)/5_3_eco_placed.odb $(openroad) -log $(@D)/5_3_eco.log flow/openroad/eco.tcl > /dev/null
-	$(if $(call eco_separate,$*),env $(call level_env,$*) CORNERS="SS FF" $($*_route) $($*_setup) $($*_hold) \
-	  $(dont_use) LAYER_ADJUSTMENT=$(call eco_adjustment,$*) REPAIR_AT_GLOBAL_ROUTE=0 IN_ODB=$(@D)/5_3_eco_placed.odb \
-	  OUT_ODB=$(@D)/5_3_eco_grt.odb CONGESTION_REPORT=$(@D)/reports/eco_congestion.rpt \
-	  $(openroad) -log $(@D)/5_3_eco_grt.log flow/openroad/global_route.tcl > /dev/null)
-	env THREADS=$(FLOW_THREADS) $($*_route) IN_ODB=$(@D)/$(call eco_routed,$*) OUT_ODB=$@ \
-	  DRC_REPORT=$(@D)/reports/eco_drc.rpt $(openroad) -log $(@D)/5_4_eco_route.log flow/openroad/detail_route.tcl > /dev/null
-	grep -E "^eco|RSZ-00(32|34|38)|DRT-0199" $(@D)/5_3_eco.log $(@D)/5_4_eco_route.log > $(@D)/reports/eco.txt
-	$(if $(call eco_separate,$*),grep -E "^Total|GRT-0096|GRT-0018|GRT-0116" $(@D)/5_3_eco_grt.log >> $(@D)/reports/eco.txt)
+	  OUT_ODB=$@ $(openroad) -log $(@D)/5_3_eco.log flow/openroad/eco.tcl > /dev/null
+
+$(flow_dir)/%/5_3_eco_grt.odb: $(flow_dir)/%/5_3_eco_placed.odb
+	env $(call level_env,$*) CORNERS="SS FF" $($*_route) $($*_setup) $($*_hold) \
+	  $(dont_use) LAYER_ADJUSTMENT=$(call eco_adjustment,$*) REPAIR_AT_GLOBAL_ROUTE=0 IN_ODB=$< \
+	  OUT_ODB=$@ CONGESTION_REPORT=$(@D)/reports/eco_congestion.rpt \
+	  $(openroad) -log $(@D)/5_3_eco_grt.log flow/openroad/global_route.tcl > /dev/null
+
+define eco_route_rule
+$(flow_dir)/$(1)/eco.odb: $(flow_dir)/$(1)/$(call eco_routed,$(1))
+	env THREADS=$$(FLOW_THREADS) $$($(1)_route) IN_ODB=$$< OUT_ODB=$$@ \
+	  DRC_REPORT=$$(@D)/reports/eco_drc.rpt $$(openroad) -log $$(@D)/5_4_eco_route.log flow/openroad/detail_route.tcl > /dev/null
+	grep -E "^eco|RSZ-00(32|34|38)|DRT-0199" $$(@D)/5_3_eco.log $$(@D)/5_4_eco_route.log > $$(@D)/reports/eco.txt
+	$(if $(call eco_separate,$(1)),grep -E "^Total|GRT-0096|GRT-0018|GRT-0116" $$(@D)/5_3_eco_grt.log >> $$(@D)/reports/eco.txt)
+endef
+$(foreach level,dfly_tile dfly_row,$(eval $(call eco_route_rule,$(level))))
 
 define finish_recipe
 	env THREADS=$(FLOW_THREADS) $($*_finish) IN_ODB=$< OUT_ODB=$@ OUT_DEF=$(@D)/final.def \
