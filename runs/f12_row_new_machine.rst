@@ -47,12 +47,95 @@ Stages reached
 
 Placement, the tree, the setup stage and the hold stage repeat F10 and F11 to the printed digit at the same
 thread counts, so F11's routed result stands for these scripts up to its ECO stage. The global route was
-running at landing.
+running at the first landing.
+
+Second part: global route to the ECO stage
+------------------------------------------
+
+The global route that was running at the first landing was stopped with the machine's session. On the same
+machine, with the build folder kept, ``make final-row FLOW_THREADS=14`` went on from the hold stage's saved
+database (``cts.odb``); make redid no earlier stage at either level.
+
+.. list-table:: F12 from the global route on (14 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - F12
+     - F11
+   * - global route
+     - 34 minutes, with the stage's reports 37
+     - no overflow after the congestion iterations; 98,006 nets, 2,140,076 um; SS setup -132.0 ps (TNS
+       -43,236.5 ps), hold +0.4 ps at SS and -15.2 ps at FF (TNS -1,081.8 ps), 7,524 pins over the slew limit
+       (``reports/grt_func.txt``)
+     - equal
+   * - detailed route
+     - 2 h 18 minutes (router's elapsed time 2 h 12 min 38 s), peak 32.3 GB
+     - 0 violations after 30 iterations (9,848 after the first); 1,237,301 vias; antenna check: no net
+     - equal
+   * - extraction
+     - 2 minutes
+     - ``route.spef``
+     - 10 minutes on the earlier machine
+   * - ECO repairs
+     - 29 minutes
+     - before: setup SS -158.8 ps, hold SS -49.9 ps, hold FF -36.5 ps, 9,919 pins over the slew limit;
+       electrical repair 3,680 nets (2,609 buffers, 488 resized); FF hold 1,308 endpoints, 1,541 buffers, to
+       +6.0 ps; SS hold 108 endpoints under 6 ps, one ``BUFx2`` each; setup 1,690 endpoints, 3,752 resized
+       (3,284 Vt swaps), 82 buffers; after: setup SS -111.3 ps (end TNS -41.9 ns over 1,160 endpoints), hold
+       SS -23.7 ps, hold FF -3.6 ps, 1,294 pins over the slew limit; legalized with no failure; 4,167 cells
+       resized or moved, 4,340 added, 16,234 nets to route again
+     - equal
+   * - ECO global route
+     - 8 minutes (routing 6 min 46 s)
+     - the 16,234 changed nets around the kept wires at no layer adjustment: no overflow
+     - F11's probe: no overflow in 12 minutes
+
+Hold at the slow corner on the routed wires
+-------------------------------------------
+
+A probe outside make (OpenSTA in OpenROAD, one thread, ``route.odb`` with ``route.spef``, slow corner only
+under its own derates, functional constraints) grouped the slow-corner hold misses before the ECO's repairs.
+Of 54 endpoints under 0 ps, 31 are one class:
+
+.. list-table:: Slow-corner hold misses on F12's routed database before the ECO (probe)
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst (ps)
+     - Start and end
+   * - 27
+     - -49.9
+     - ``u_axi/request_wdata[*]`` (``axi_clk``) to ``u_regs/apply_wdata[*]/D`` (``core_clk``)
+   * - 4
+     - -30.5
+     - ``u_axi/request_wstrb[*]`` to ``u_regs/apply_wstrb[*]/D``
+   * - 22
+     - -23.7 to -0.5
+     - scan inputs (``SI``) of register file, crossbar and allocator flops, from the flops before them in the
+       chain
+   * - 1
+     - -5.0
+     - the output port ``spine_out_valid`` of one crossbar column
+
+The worst path, ``u_axi/request_wdata[22]`` to ``u_regs/apply_wdata[22]``, has 154.3 ps of data path, and its
+capture clock arrives 197.6 ps after its launch clock: ``axi_clk`` reaches the AXI slave's flop at 510.1 ps
+through the slave's clock gate, while ``core_clk`` reaches the register file's flop at 707.7 ps through the
+register file's access gate (``u_regs/u_gate_access``, 405.3 ps) and a stage gate below it (``_26128_``,
+630.7 ps). That flop's branch is about 47 ps later than the latest ``core_clk`` sink on the global route's
+parasitics (660.9 ps). The ECO's single ``BUFx2`` per endpoint gives about 17 ps; the cause is the tree's
+balance of the register file's gated branch against the AXI slave's, which the next tree stage has to
+address (or the hold repair has to add more than one cell on these 31 endpoints).
 
 What failed or went unchecked
 -----------------------------
 
-The row top has still not passed through the ECO stage with its new global route, so that route's overflow,
-the detailed route after it, GDS, the final timing, the row's sign-off run, flat timing and the project's
-checks on the final row are not known. A detailed route of F11's ECO probe at no layer adjustment was running
-when the earlier machine was replaced, and its result was lost.
+The ECO's detailed route began from the changed nets' global route at 00:33 UTC and was still running at
+landing. Its first iteration left 98,621 violations, almost three times the 34,398 that the full detailed
+route's first iteration left, and its second 13,855 (9,848 in the full route), about half an hour each at 14
+threads. A likely cause, not yet checked against the violations' places: at no layer adjustment the global
+route fits the changed nets into what the kept wires leave of each gcell and reserves nothing for the detailed
+router. How many iterations the route takes is not known. The row top therefore still has no ECO-routed
+database, fill, GDS, final timing, sign-off run, flat timing or project checks on the final row. If the build
+folder survives, ``make final-row`` goes on from the saved ECO databases: since commit dc5c52b the ECO keeps
+one after each of its sessions, and a stopped detailed route starts again from ``5_3_eco_grt.odb``.

@@ -488,11 +488,11 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Row top from the clock tree onward, with a bounded setup repair <f11_row_tree_to_route.rst>`_
    * - F12
      - the row top from synthesis on T8's views on a new machine, ECO route by the global route stage's script; 8 threads to the setup stage, 14 after
-     - hold stage (global route running at landing)
-     - -147.6 (placement parasitics, after the hold stage)
-     - -19,048.6
-     - -11.8 (FF -17.3)
-     -
-     -
-     - not measured
-     - `Row top rebuilt on a new machine <f12_row_new_machine.rst>`_ (placement, tree, setup and hold stages equal to F10 and F11)
+     - ECO repairs and the ECO's global route; the ECO's detailed route running at landing (98,621 violations after its first iteration)
+     - -158.8 extracted before the ECO; -111.3 after its repairs, before their nets were routed
+     - -41,931.8 (endpoints, after the ECO's repairs)
+     - -49.9 SS, -36.5 FF extracted; -23.7 SS, -3.6 FF after the repairs
+     - 0 (global route and the ECO's global route)
+     - 0 after the detailed route (30 iterations), before the ECO
+     - 14,157.2 (global route)
+     - `Row top rebuilt on a new machine <f12_row_new_machine.rst>`_ (every stage through the ECO's repairs equal to F10 and F11; slow-corner hold classes)

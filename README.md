@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder on a new machine (T7) gives the same figures and SIGNOFF PASS again. The row top's first pass (run F1) on the frozen RTL and the tile's routed views reached global route with setup at -125.0 ps after its hold stage and an overflow of 484,108, because its 64 um strip held about 3,000 horizontal tracks across a cut that at least 4,255 nets cross. On a 120 um strip (runs F2 to F9, same die width, 716.9 x 239.5 um) the row top places at -39.7 ps (F3) and -58.3 ps (F4, repeated by make as F8). The global route of its placement without iterations overflows by about 130,000, most of it in the top row of gcells inside the tiles, which the router's congestion iterations clear; after 8 iterations 16,115 remain (F6), nearly all where the fence step piled the west crossbar columns onto the register file. With those columns moved above the allocator instead, the same global placement routes without overflow after 8 iterations (F9, placed at -76.4 ps on views of the tile's tree stage), and the committed fence step now moves them so. Assigned to layers by resistance, the same route reads -205.2 ps instead of -544.1 ps. With that fence step on the routed tile's views (F10, placed at -71.7 ps, TNS -338.6 ps, hold +18.5 ps), an 8-iteration global route of the placed row top ends without overflow at -39.9 ps, and a detailed route of that probe ends with no violation after six iterations (2 h 13 min at 6 threads, before the clock tree). F10's clock tree stage was still in its setup repair after more than 4 hours, so the row's tree stage is now split: the tree is saved, and its setup repair is a stage of its own with the repair's first phase bounded to 600 moves. From F10's placement, run F11 took the row top through that repair (66 minutes, -318.4 ps / -109.0 ns to -149.1 ps / -41.5 ns), the hold stage (24 minutes, 2,382 hold cells), a global route without overflow after 9 iterations (-132.0 ps, TNS -43,236.5 ps, hold -15.2 ps at FF, 7,524 pins over the slew limit on its parasitics) and a detailed route with no violation after 30 iterations (2 h 25 min at 14 threads). On its extracted parasitics, before the ECO, the routed row top reads -158.8 ps of setup at SS, hold -49.9 ps at SS and -36.5 ps at FF, and 9,919 pins over the slew limit; the ECO stage stopped first at its hold buffer cap (now 5% for the row), then at legalizing 48 buffers inside the regions (now joined to the regions' groups). With both mended, its repairs read -111.3 ps of setup at SS, hold -23.7 ps at SS and -3.6 ps at FF before the changed nets are routed again, but its incremental global route of those 16,234 nets had not ended after about 2 h 50 min on one thread and was stopped. A full global route of only those nets, around the kept wires, ended without overflow in 12 minutes at no layer adjustment and overflowed by 172 at the global route stage's 0.25 (probes outside make, F11 record). The row top therefore has no routed repaired database, GDS, views or sign-off result yet, and flat timing across the hierarchy has not been run. The ECO stage now routes its changed nets that way (commit 140f4ff). On a new machine the tile was built again from an empty folder (T8, SIGNOFF PASS with the same figures), and the row top again from synthesis (F12): its placement, tree, setup and hold stages repeated F10 and F11 to the printed digit, and its global route was running when this was written.
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder gives the same figures and SIGNOFF PASS again (T7, and T8 on a new machine). The row top (runs F1 to F12, each in `runs/runs.rst`) places on a 120 um strip between the tiles (716.9 x 239.5 um), builds its tree around the tiles' insertion delay, repairs setup and hold, routes globally without overflow and in detail with no violation after 30 iterations (F11, repeated by F12 to the printed digit at the same thread counts). After the hold stage it reads -147.6 ps of setup at SS on placement parasitics; on the routed database's extracted parasitics -158.8 ps of setup at SS, hold -49.9 ps at SS and -36.5 ps at FF, and 9,919 pins over the slew limit; after the ECO stage's repairs -111.3 ps, -23.7 ps and -3.6 ps with 1,294 pins over the limit, before the changed nets are routed again. The ECO's global route of its 16,234 changed nets ends without overflow in 8 minutes; its detailed route (F12) left 98,621 violations after its first iteration and 13,855 after its second, and was still running when this was written. The row top therefore has no GDS, views, sign-off run, flat timing or own checks on a final database yet. Its setup misses are lane broadcasts from the end tiles to the far crossbar columns, clock gate enables of the columns, the allocator loop, and the AXI slave into the register file; its slow-corner hold misses are mostly the AXI slave into the register file, whose gated clock branch arrives 198 ps after the slave's (F12 record).
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two changes followed it, at commits d1fb12d and 4afd6a1, each on report lines of run F1 (specification, section RTL freeze).
 
@@ -17,8 +17,8 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two cha
 | Throughput | 8 flits per cycle | 8.0 | bench `workload`, `signoff --only bench` |
 | Head latency, `port_in` to `spine_out` | at most 12 cycles | 11 (every head alone in the row takes exactly 11) | bench `workload`, `vectors` |
 | Setup at SS with every derate, tile | met | +4.2 ps at sign-off (T6, SIGNOFF PASS); +11.3 ps before the ECO (T5) | runs/runs.rst |
-| Setup at SS with every derate, row top | met | -39.7 ps WNS, -144.1 ps TNS placed on the 120 um strip (F3); -58.3 ps placed by make on the routed tile's views (F8); -71.7 ps placed with the columns above the allocator (F10), -39.9 ps on its global route probe; -205.2 ps on the global route of F6's placement with layers by resistance, before any repair there; -125.0 ps after the hold stage on the 64 um strip (F1); -147.6 ps after the hold stage and -132.0 ps (TNS -43,236.5 ps) on the global route of F10's placement, -158.8 ps on the routed row's extracted parasitics and -111.3 ps after the ECO's repairs, before their nets were routed (F11) | runs/runs.rst |
-| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed, -20.1 ps after the hold stage with both corners loaded (F1); +0.4 ps at SS and -15.2 ps at FF on the global route, -49.9 ps at SS and -36.5 ps at FF extracted, -23.7 ps at SS and -3.6 ps at FF after the ECO's repairs, before their nets were routed (F11) | runs/runs.rst |
+| Setup at SS with every derate, row top | met | -39.7 ps WNS, -144.1 ps TNS placed on the 120 um strip (F3); -58.3 ps placed by make on the routed tile's views (F8); -71.7 ps placed with the columns above the allocator (F10), -39.9 ps on its global route probe; -205.2 ps on the global route of F6's placement with layers by resistance, before any repair there; -125.0 ps after the hold stage on the 64 um strip (F1); -147.6 ps after the hold stage and -132.0 ps (TNS -43,236.5 ps) on the global route of F10's placement, -158.8 ps on the routed row's extracted parasitics and -111.3 ps after the ECO's repairs, before their nets were routed (F11; F12 equal) | runs/runs.rst |
+| Hold | met | tile +6.4 ps at SS, +8.9 ps at FF at sign-off (T6); row top +12.3 ps placed, -20.1 ps after the hold stage with both corners loaded (F1); +0.4 ps at SS and -15.2 ps at FF on the global route, -49.9 ps at SS and -36.5 ps at FF extracted, -23.7 ps at SS and -3.6 ps at FF after the ECO's repairs, before their nets were routed (F11; F12 equal; 31 of F12's 54 slow-corner misses before the ECO run from the AXI slave into the register file) | runs/runs.rst |
 | SLVT share of cells | at most 25% | tile 0.0% (T6); row top 6.7% placed (P17), all levels 1.8% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Flops behind clock gates | at least 85% | tile 88.8% (T6); row top 96.5% at synthesis (F1, 7,213 of 7,474); all levels 90.1% (P17 with the T3 tile) | `scripts/design_stats.py` |
 | Tile utilization | 53% | 55.8% routed (T6), 47.8% placed (T5's placement) | `scripts/design_stats.py` |
@@ -56,7 +56,7 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 | `make ci` | the test command of CI: model tests, `signoff run` of lock, design, bench, coverage and mutants, the tile through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make place-tile`, `make place-row` | the flow through placement (synthesis, scan, floorplan, grid, placement) |
 | `make cts-tile`, `make route-tile`, `make eco-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, the ECO on the routed database, fill, GDS, views one corner a session and the final timing |
-| `make cts-row`, `make route-row`, `make eco-row`, `make final-row` | the same stages for the row top on the tile's views, with the setup repair after the tree as a stage of its own; the row top has been run through detailed route (F11) |
+| `make cts-row`, `make route-row`, `make eco-row`, `make final-row` | the same stages for the row top on the tile's views, with the setup repair after the tree as a stage of its own; the row top has been run through the ECO's repairs and global route (F11, F12) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks; it stops at the row top's stages until those close |
 | `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
