@@ -130,12 +130,15 @@ address (or the hold repair has to add more than one cell on these 31 endpoints)
 What failed or went unchecked
 -----------------------------
 
-The ECO's detailed route began from the changed nets' global route at 00:33 UTC and was still running at
-landing. Its first iteration left 98,621 violations, almost three times the 34,398 that the full detailed
-route's first iteration left, and its second 13,855 (9,848 in the full route), about half an hour each at 14
-threads. A likely cause, not yet checked against the violations' places: at no layer adjustment the global
-route fits the changed nets into what the kept wires leave of each gcell and reserves nothing for the detailed
-router. How many iterations the route takes is not known. The row top therefore still has no ECO-routed
-database, fill, GDS, final timing, sign-off run, flat timing or project checks on the final row. If the build
-folder survives, ``make final-row`` goes on from the saved ECO databases: since commit dc5c52b the ECO keeps
-one after each of its sessions, and a stopped detailed route starts again from ``5_3_eco_grt.odb``.
+The ECO's detailed route began from the changed nets' global route at 00:33 UTC and failed at 01:45 UTC. Its
+first iteration took 31 minutes and left 98,621 violations, almost three times the 34,398 that the full
+detailed route's first iteration left; its second left 13,855 (9,848 in the full route). Three and a half
+minutes into its third iteration, at 12,824 violations, the router stopped with ``[ERROR DRT-1231] Pin
+u_regs/count\[168\]$_SDFFE_PN0P_/SE does not have access point`` and make failed (``5_4_eco_route.log``). That
+pin is the scan enable of a register file flop; whether the ECO changed its net or placed a cell against it
+was not checked. The row top therefore has no ECO-routed database, fill, GDS, final timing, sign-off run, flat
+timing or project checks on the final row. Since commit dc5c52b the ECO keeps a database after each of its
+sessions, so the next run of ``make final-row`` starts at the ECO's detailed route from ``5_3_eco_grt.odb``;
+without a change to that stage it would stop in the same way. The many first-iteration violations have a
+likely cause that was not checked against their places: at no layer adjustment the ECO's global route fits the
+changed nets into what the kept wires leave of each gcell and reserves nothing for the detailed router.

@@ -488,7 +488,7 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Row top from the clock tree onward, with a bounded setup repair <f11_row_tree_to_route.rst>`_
    * - F12
      - the row top from synthesis on T8's views on a new machine, ECO route by the global route stage's script; 8 threads to the setup stage, 14 after
-     - ECO repairs and the ECO's global route; the ECO's detailed route running at landing (98,621 violations after its first iteration)
+     - ECO repairs and the ECO's global route; the ECO's detailed route stopped in its third iteration with DRT-1231 (a scan enable pin without access point) after 98,621 and 13,855 violations
      - -158.8 extracted before the ECO; -111.3 after its repairs, before their nets were routed
      - -41,931.8 (endpoints, after the ECO's repairs)
      - -49.9 SS, -36.5 FF extracted; -23.7 SS, -3.6 FF after the repairs
