@@ -135,10 +135,13 @@ first iteration took 31 minutes and left 98,621 violations, almost three times t
 detailed route's first iteration left; its second left 13,855 (9,848 in the full route). Three and a half
 minutes into its third iteration, at 12,824 violations, the router stopped with ``[ERROR DRT-1231] Pin
 u_regs/count\[168\]$_SDFFE_PN0P_/SE does not have access point`` and make failed (``5_4_eco_route.log``). That
-pin is the scan enable of a register file flop; whether the ECO changed its net or placed a cell against it
-was not checked. The row top therefore has no ECO-routed database, fill, GDS, final timing, sign-off run, flat
-timing or project checks on the final row. Since commit dc5c52b the ECO keeps a database after each of its
-sessions, so the next run of ``make final-row`` starts at the ECO's detailed route from ``5_3_eco_grt.odb``;
-without a change to that stage it would stop in the same way. The many first-iteration violations have a
-likely cause that was not checked against their places: at no layer adjustment the ECO's global route fits the
-changed nets into what the kept wires leave of each gcell and reserves nothing for the detailed router.
+pin is the scan enable of a register file flop that the ECO left alone: a probe on ``route.odb`` and
+``5_3_eco_grt.odb`` (OpenROAD, the flop and every cell within 1 um of it) finds the same master, place and
+orientation for the flop and the same 29 neighbours in both, and its scan enable net keeps its wires. The
+router's stop therefore falls on a pin that the ECO did not touch. The row top therefore has no ECO-routed
+database, fill, GDS, final timing, sign-off run, flat timing or project checks on the final row. Since commit
+dc5c52b the ECO keeps a database after each of its sessions, so the next run of ``make final-row`` starts at
+the ECO's detailed route from ``5_3_eco_grt.odb``; without a change to that stage it would stop in the same
+way. The many first-iteration violations have a likely cause that was not checked against their places: at no
+layer adjustment the ECO's global route fits the changed nets into what the kept wires leave of each gcell and
+reserves nothing for the detailed router.
