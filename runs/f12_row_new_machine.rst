@@ -137,7 +137,7 @@ minutes into its third iteration, at 12,824 violations, the router stopped with 
 u_regs/count\[168\]$_SDFFE_PN0P_/SE does not have access point`` and make failed (``5_4_eco_route.log``). That
 pin is the scan enable of a register file flop that the ECO left alone: a probe on ``route.odb`` and
 ``5_3_eco_grt.odb`` (OpenROAD, the flop and every cell within 1 um of it) finds the same master, place and
-orientation for the flop and the same 29 neighbours in both, and its scan enable net keeps its wires. The
+orientation for the flop and the same 28 neighbours in both, and its scan enable net keeps its wires. The
 router's stop therefore falls on a pin that the ECO did not touch. The row top therefore has no ECO-routed
 database, fill, GDS, final timing, sign-off run, flat timing or project checks on the final row. Since commit
 dc5c52b the ECO keeps a database after each of its sessions, so the next run of ``make final-row`` starts at
