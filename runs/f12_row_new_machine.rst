@@ -52,7 +52,7 @@ running at the first landing.
 Second part: global route to the ECO stage
 ------------------------------------------
 
-The global route that was running at the first landing was stopped with the machine's session. On the same
+The global route that was running at the first landing was stopped when the machine ended all runs. On the same
 machine, with the build folder kept, ``make final-row FLOW_THREADS=14`` went on from the hold stage's saved
 database (``cts.odb``); make redid no earlier stage at either level.
 
