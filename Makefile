@@ -268,24 +268,33 @@ $(flow_dir)/%/5_3_eco_grt.odb: $(flow_dir)/%/5_3_eco_placed.odb
 	  OUT_ODB=$@ CONGESTION_REPORT=$(@D)/reports/eco_congestion.rpt \
 	  $(openroad) -log $(@D)/5_3_eco_grt.log flow/openroad/global_route.tcl > /dev/null
 
-# A level whose ECO route settings ($(level)_eco_route) hold ECO_ROUTE_WIRES=guides loses every signal wire
-# before the ECO's detailed route, which then routes the whole level from the kept guides.
-eco_unwired = $(filter ECO_ROUTE_WIRES=guides,$($(1)_eco_route))
-eco_route_input = $(if $(call eco_unwired,$(1)),5_3_eco_unwired.odb,$(call eco_routed,$(1)))
+# A level whose ECO route settings ($(level)_eco_route) hold ECO_ROUTE_WIRES=global loses every signal wire after
+# the ECO's repairs and is routed again as a whole: globally with the global route stage's script and settings,
+# then in detail. ECO_GLOBAL_ROUTE=separate then only keeps the repairs' session from routing, and
+# ECO_LAYER_ADJUSTMENT is not read.
+eco_rewired = $(filter ECO_ROUTE_WIRES=global,$($(1)_eco_route))
+eco_route_input = $(if $(call eco_rewired,$(1)),5_3_eco_regrt.odb,$(call eco_routed,$(1)))
 
 $(flow_dir)/%/eco_route.stamp: FORCE
-	@STAMP_VALUES="$($*_eco_route)" $(stamp) $@ flow/openroad/eco_unwire.tcl
+	@STAMP_VALUES="$($*_eco_route) $($*_route) $($*_setup) $($*_hold)" $(stamp) $@ $(call post_inputs,$*) \
+	  flow/openroad/eco_unwire.tcl flow/openroad/global_route.tcl
 
 define eco_route_rule
-$(flow_dir)/$(1)/5_3_eco_unwired.odb: $(flow_dir)/$(1)/$(call eco_routed,$(1)) $(flow_dir)/$(1)/eco_route.stamp
+$(flow_dir)/$(1)/5_3_eco_unwired.odb: $(flow_dir)/$(1)/5_3_eco_placed.odb $(flow_dir)/$(1)/eco_route.stamp
 	env IN_ODB=$$< OUT_ODB=$$@ $$(openroad) -log $$(@D)/5_3_eco_unwire.log flow/openroad/eco_unwire.tcl > /dev/null
+
+$(flow_dir)/$(1)/5_3_eco_regrt.odb: $(flow_dir)/$(1)/5_3_eco_unwired.odb
+	env $$(call level_env,$(1)) CORNERS="SS FF" $$($(1)_route) $$($(1)_setup) $$($(1)_hold) $$(dont_use) \
+	  REPAIR_AT_GLOBAL_ROUTE=0 IN_ODB=$$< OUT_ODB=$$@ CONGESTION_REPORT=$$(@D)/reports/eco_congestion.rpt \
+	  $$(openroad) -log $$(@D)/5_3_eco_regrt.log flow/openroad/global_route.tcl > /dev/null
 
 $(flow_dir)/$(1)/eco.odb: $(flow_dir)/$(1)/$(call eco_route_input,$(1))
 	env THREADS=$$(FLOW_THREADS) $$($(1)_route) IN_ODB=$$< OUT_ODB=$$@ \
 	  DRC_REPORT=$$(@D)/reports/eco_drc.rpt $$(openroad) -log $$(@D)/5_4_eco_route.log flow/openroad/detail_route.tcl > /dev/null
 	grep -E "^eco|RSZ-00(32|34|38)|DRT-0199" $$(@D)/5_3_eco.log $$(@D)/5_4_eco_route.log > $$(@D)/reports/eco.txt
-	$(if $(call eco_separate,$(1)),grep -E "^Total|GRT-0096|GRT-0018|GRT-0116" $$(@D)/5_3_eco_grt.log >> $$(@D)/reports/eco.txt)
-	$(if $(call eco_unwired,$(1)),grep -h "^eco_unwire" $$(@D)/5_3_eco_unwire.log >> $$(@D)/reports/eco.txt)
+	$(if $(call eco_rewired,$(1)),grep -hE "^eco_unwire|^Total|GRT-0096|GRT-0018" $$(@D)/5_3_eco_unwire.log \
+	  $$(@D)/5_3_eco_regrt.log >> $$(@D)/reports/eco.txt,$(if $(call eco_separate,$(1)),grep -E \
+	  "^Total|GRT-0096|GRT-0018|GRT-0116" $$(@D)/5_3_eco_grt.log >> $$(@D)/reports/eco.txt))
 endef
 $(foreach level,dfly_tile dfly_row,$(eval $(call eco_route_rule,$(level))))
 

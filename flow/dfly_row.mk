@@ -55,9 +55,12 @@ dfly_row_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*
 dfly_row_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SETUP_ITERATIONS=300 \
   ECO_HOLD_BUFFER_PERCENT=5 ECO_GLOBAL_ROUTE=separate ECO_LAYER_ADJUSTMENT=0
 
-# The ECO's detailed route starts from the guides alone: every signal wire is removed first and the whole row
-# top is routed again. Around the kept wires, F12's ECO detailed route began at 98,621 violations after its first
-# iteration and 13,855 after its second (34,398 and 9,848 in the full route), then stopped in its third with
-# DRT-1231, a pin without access point (the scan enable of u_regs/count[168], a flop that the ECO had not moved
-# and whose net kept its wires).
-dfly_row_eco_route = ECO_ROUTE_WIRES=guides
+# After the ECO's repairs every signal wire is removed and the row top is routed again as a whole, globally at the
+# global route stage's settings and then in detail (ECO_ROUTE_WIRES=global), so ECO_LAYER_ADJUSTMENT above is not
+# read. Around the kept wires, F12's ECO detailed route left 98,621 violations after its first iteration and
+# 13,855 after its second (34,398 and 9,848 in the full route), then stopped in its third with DRT-1231, a pin
+# without access point on a flop that the ECO had not moved. F13 removed the wires but kept the guides, whose
+# changed nets had been routed at no layer adjustment into what the kept wires left: it began at 42,744
+# violations and was stopped in its sixteenth iteration, at 139 after the fifteenth; each of the last five took
+# 10 to 20 minutes with the processor time of one to two threads.
+dfly_row_eco_route = ECO_ROUTE_WIRES=global

@@ -1,6 +1,5 @@
-# Removes the detailed wires of every signal net of an ECO database and keeps each net's global route guides,
-# so that the ECO's detailed route routes the whole level again from the guides instead of around kept wires.
-# Power and ground nets (special wiring) are kept.
+# Removes the detailed wires of every signal net of an ECO database, so that the level is routed again as a
+# whole, globally and then in detail. Power and ground nets (special wiring) are kept.
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 set unwired 0
@@ -16,12 +15,8 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
-set guides 0
-foreach net [$block getNets] {
-  incr guides [llength [$net getGuides]]
-}
-puts "eco_unwire: wires removed from $unwired nets, $kept power or ground nets kept, $guides guides kept"
-if {$unwired == 0 || $guides == 0} {
-  error "eco_unwire: nothing to route from (wires removed $unwired, guides $guides)"
+puts "eco_unwire: wires removed from $unwired nets, $kept power or ground nets kept"
+if {$unwired == 0} {
+  error "eco_unwire: no net had wires to remove"
 }
 write_db $::env(OUT_ODB)
