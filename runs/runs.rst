@@ -496,3 +496,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0 after the detailed route (30 iterations), before the ECO
      - 14,157.2 (global route)
      - `Row top rebuilt on a new machine <f12_row_new_machine.rst>`_ (every stage through the ECO's repairs equal to F10 and F11; slow-corner hold classes)
+   * - F13
+     - F12's ECO database; every signal wire removed and the row top routed in detail from the kept guides (changed nets' guides at no layer adjustment); 14 threads
+     - ECO detailed route stopped in its sixteenth iteration at 139 violations (42,744 after the first), each of the last five iterations 10 to 20 minutes on one to two threads
+     - -111.3 after the ECO's repairs (F12), not routed
+     - 
+     - 
+     - 0 (F12's ECO global route)
+     - 139 after 15 iterations, stopped
+     - 
+     - `Row top's ECO route <f13_f14_row_eco_route.rst>`_
