@@ -72,3 +72,61 @@ F14: the whole row top routed again (commit 2c3356a)
 (layer adjustment 0.25, layers by resistance, no repair) into ``5_3_eco_regrt.odb``, and the detailed route
 follows. The ECO's separate global route of the changed nets (``5_3_eco_grt.odb``) is no longer on the row's
 path.
+
+.. list-table:: F14's global route of the whole row top after the ECO (14 threads; ``5_3_eco_regrt.log``)
+   :header-rows: 1
+
+   * - Figure
+     - F14, after the ECO's repairs
+     - F12's global route stage, before them
+   * - time
+     - 43 minutes, 30 extra congestion iterations
+     - 34 minutes
+   * - nets, wire length
+     - 102,346 nets, 2,283,670 um
+     - 98,006 nets, 2,140,076 um
+   * - demand by layer (M2 to M7)
+     - 37.2%, 27.7%, 23.0%, 12.3%, 23.8%, 11.9%
+     - 34.1%, 24.7%, 21.3%, 9.8%, 29.9%, 10.1%
+   * - overflow
+     - 413 (M7 268, M6 131, M3 6, M2 5, M4 2, M5 1), GRT-0116, so make stopped
+     - 0
+
+F14 stopped at its global route at 08:13 UTC: 413 overflow after the extra iterations. The congestion report
+(``reports/eco_congestion.rpt``) places it in twelve gcells, eleven of them at the row's centre, where the
+channel between ``u_tile_3`` (to x 357.3 um) and ``u_tile_4`` (from x 366.3 um) meets the strip at the top edge
+of the lower tiles (x 356 to 368 um, y 111 to 114 um), and one at ``u_tile_3``'s top-left corner (x 277 um,
+y 114 um). Six of the twelve are gcells of no capacity over ``u_tile_4``'s corner, each with one net (``_0648_``,
+``_0661_`` and two nets of the repairs); the others hold the crossbar columns' settings and levels nets of
+column 1 and the allocator's nets, one or two over a capacity of 22 to 23. A probe of the database
+(OpenROAD's Python, ``cts.odb`` against ``5_3_eco_unwired.odb``) finds 54 of the ECO's added cells in the
+channel (x 357.3 to 366.3 um, y 105 to 120 um; 27 ``BUFx3``, 13 ``BUFx16f``, 11 ``BUFx2``), 7.7 um2 of the
+88.4 um2 of cells there; the channel's many ``BUFx16f`` wire buffers were there before the ECO. Of the ECO's
+4,340 added cells, 1,915 are ``BUFx2`` (hold), 942 ``BUFx16f``, 590 ``BUFx3``, 589 ``BUFx12f``, 214 ``BUFx6f``
+and 90 ``BUFx4f``.
+
+What F13 and F14 leave for the next run
+---------------------------------------
+
+Neither run gives an ECO-routed row top. Routed around the kept wires (F12) the route stopped on an untouched
+pin; routed from the kept guides (F13) it converged too slowly to end; the repaired row top does not route
+globally at the stage's settings (F14), while the database before the repairs did. The repairs add 6.7% of wire
+length and 4,340 cells, and the gcells that overflow lie where the row's centre channel meets the strip, which
+the stage's global route had filled without overflow. Two changes follow from these figures, neither tried yet:
+repairing slew on the global route stage's wires (the stage already reads 7,524 pins over the slew limit), so
+that most of the ECO's 2,609 slew buffers are placed and routed with every other net from the start instead of
+being added afterwards; and keeping the ECO's resized cells where they stand, or out of the channels between
+tiles, when it legalizes. The second comes from one of the overflowing nets: ``_0648_`` is driven by column 5's
+flop ``gen_column[5].gen_copy.settings[160]``, which the ECO resized from ``SDFHx1`` to ``SDFHx2`` and its
+legalizing moved from (370.2, 115.6) um in the strip to (363.8, 108.5) um inside the channel (cell corners); its
+load ``gain111508`` at (383.5, 116.1) um is 13.8 um away before and 27.3 um after, in Manhattan distance
+(probe on ``cts.odb`` and ``5_3_eco_unwired.odb``). The other nets read by the probe (``_0661_``, ``_0037_``, ``_0705_``, ``net111383``,
+``net118417``) kept their pins' places: they are column 5's settings flops in the strip and the setup repair's
+``gain`` buffers in the channel, and ``cfg_global_port[93]`` of ``u_tile_4``, whose pin sits at the channel's
+foot. Over the whole row (same probe, the tiles' band being y 6.2 to 113.4 um) the ECO moved 638 cells, every
+one of them resized (median 0.86 um, 90% within 11.5 um, at most 25.5 um), and 5 of them from the strip into the
+tiles' band; of its 4,340 added cells 67 stand in that band. The window around the centre channel's mouth
+counted above (x 357.3 to 366.3 um, y 105 to 120 um, partly in the strip) holds 54 added cells. How the band's
+67 divide among the channels was not counted. The first change redoes
+the row top from its global route stage, about 4 to 5 hours at 14 threads by F12's stage times before any
+sign-off run; the second redoes it from the ECO's repairs.

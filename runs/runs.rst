@@ -506,3 +506,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 139 after 15 iterations, stopped
      - 
      - `Row top's ECO route <f13_f14_row_eco_route.rst>`_
+   * - F14
+     - F12's ECO database; every signal wire removed and the whole row top routed again, globally at the stage's settings, then in detail; 14 threads
+     - the ECO's global route of every net stopped with GRT-0116 (413 overflow, M7 268 and M6 131, at the mouth of the channel between ``u_tile_3`` and ``u_tile_4``)
+     - -111.3 after the ECO's repairs (F12), not routed
+     - 
+     - 
+     - 413 (F12's stage: 0)
+     - 
+     - 
+     - `Row top's ECO route <f13_f14_row_eco_route.rst>`_

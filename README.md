@@ -6,7 +6,7 @@ One row of the Eastport-SWT Dragonfly group switch on ASAP7 at 1.06 GHz, graded 
 
 The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros in the north-west corner with their pin channels, the table (cyan) in the centre, the buffer and request table (orange) north-east, the route (pink) and ingress (purple) on the west side and the egress (red) along the east and south edges.
 
-**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder gives the same figures and SIGNOFF PASS again (T7, and T8 on a new machine). The row top (runs F1 to F12, each in `runs/runs.rst`) places on a 120 um strip between the tiles (716.9 x 239.5 um), builds its tree around the tiles' insertion delay, repairs setup and hold, routes globally without overflow and in detail with no violation after 30 iterations (F11, repeated by F12 to the printed digit at the same thread counts). After the hold stage it reads -147.6 ps of setup at SS on placement parasitics; on the routed database's extracted parasitics -158.8 ps of setup at SS, hold -49.9 ps at SS and -36.5 ps at FF, and 9,919 pins over the slew limit; after the ECO stage's repairs -111.3 ps, -23.7 ps and -3.6 ps with 1,294 pins over the limit, before the changed nets are routed again. The ECO's route is not closed: around the kept wires its detailed route (F12) stopped in its third iteration with DRT-1231, a pin without access point; with every wire removed and the guides kept (F13) it fell from 42,744 violations to 139 in fifteen iterations and was stopped, the last iterations taking 10 to 20 minutes each on one to two threads. Since F14 the ECO removes every wire and routes the whole row top again, globally at the stage's settings and then in detail (running at the time of this text). The row top therefore has no GDS, sign-off run on a layout, flat timing or own checks on a final database yet. Its setup misses are lane broadcasts from the end tiles to the far crossbar columns, clock gate enables of the columns, the allocator loop, and the AXI slave into the register file; its slow-corner hold misses are mostly the AXI slave into the register file, whose gated clock branch arrives 198 ps after the slave's (F12 record).
+**The row is not signed off.** The tile signs off: run T6, one run of the committed scripts to routing followed by an ECO stage on the routed database, ends in SIGNOFF PASS with 27 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), and `make final-tile` from an empty build folder gives the same figures and SIGNOFF PASS again (T7, and T8 on a new machine). The row top (runs F1 to F12, each in `runs/runs.rst`) places on a 120 um strip between the tiles (716.9 x 239.5 um), builds its tree around the tiles' insertion delay, repairs setup and hold, routes globally without overflow and in detail with no violation after 30 iterations (F11, repeated by F12 to the printed digit at the same thread counts). After the hold stage it reads -147.6 ps of setup at SS on placement parasitics; on the routed database's extracted parasitics -158.8 ps of setup at SS, hold -49.9 ps at SS and -36.5 ps at FF, and 9,919 pins over the slew limit; after the ECO stage's repairs -111.3 ps, -23.7 ps and -3.6 ps with 1,294 pins over the limit, before the changed nets are routed again. The ECO's route is not closed: around the kept wires its detailed route (F12) stopped in its third iteration with DRT-1231, a pin without access point; with every wire removed and the guides kept (F13) it fell from 42,744 violations to 139 in fifteen iterations and was stopped, the last iterations taking 10 to 20 minutes each on one to two threads. Since F14 the ECO removes every wire and routes the whole row top again, globally at the stage's settings and then in detail; the repaired row top does not route globally there (F14: 413 overflow, at the mouth of the channel between the two centre tiles), while the database before the repairs did. The row top therefore has no GDS, sign-off run on a layout, flat timing or own checks on a final database yet. Its setup misses are lane broadcasts from the end tiles to the far crossbar columns, clock gate enables of the columns, the allocator loop, and the AXI slave into the register file; its slow-corner hold misses are mostly the AXI slave into the register file, whose gated clock branch arrives 198 ps after the slave's (F12 record).
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Two changes followed it, at commits d1fb12d and 4afd6a1, each on report lines of run F1 (specification, section RTL freeze).
 
@@ -56,7 +56,7 @@ The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, 
 | `make ci` | the test command of CI: model tests, `signoff run` of lock, design, bench, coverage and mutants, the tile through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make place-tile`, `make place-row` | the flow through placement (synthesis, scan, floorplan, grid, placement) |
 | `make cts-tile`, `make route-tile`, `make eco-tile`, `make final-tile` | the tile's clock tree with setup and hold repair, global and detailed routing, the ECO on the routed database, fill, GDS, views one corner a session and the final timing |
-| `make cts-row`, `make route-row`, `make eco-row`, `make final-row` | the same stages for the row top on the tile's views, with the setup repair after the tree as a stage of its own; the row top has been run through the ECO's repairs (F11, F12); its ECO route is F14 |
+| `make cts-row`, `make route-row`, `make eco-row`, `make final-row` | the same stages for the row top on the tile's views, with the setup repair after the tree as a stage of its own; the row top has been run through the ECO's repairs (F11, F12); its ECO route stops at the global route of the repaired row top (F14) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks; it stops at the row top's stages until those close |
 | `make -f flow/unit/unit.mk unit-timing UNIT=row_alloc` | a design aid: one row-top unit synthesized and placed alone, with its worst register paths |
 | `make model` | the Murphi models (outside CI) |
