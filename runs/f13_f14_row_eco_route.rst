@@ -130,3 +130,16 @@ counted above (x 357.3 to 366.3 um, y 105 to 120 um, partly in the strip) holds 
 67 divide among the channels was not counted. The first change redoes
 the row top from its global route stage, about 4 to 5 hours at 14 threads by F12's stage times before any
 sign-off run; the second redoes it from the ECO's repairs.
+
+The project's own checks on the RTL, run beside these routes
+-------------------------------------------------------------
+
+``make check-four-state`` and ``make check-idle-gates`` (4 threads; the second after the fix of its PASS line in
+``scripts/idle_gates.sv``, which had printed "last to close none after -1 cycles" when every enable was last
+high before the last transfer at the row pins):
+
+.. code-block:: text
+
+   PASS four_state dfly_row: 60052 values over 433 cycles after reset, 0 unknown
+   workload: PASS 12 row-top gates closed from 16 to 40 cycles after the last transfer, every enable last high before that transfer, 176 tile gates not checked
+   PASS idle_gates dfly_row: 1 runs, every row-top gate closed after traffic

@@ -134,9 +134,13 @@ module idle_gate_activity (
       open_gates++;
     end
 
-    if (open_gates == 0)
+    // A gate whose enable last rose before the last transfer at the row pins is not counted as the last to close.
+    if (open_gates == 0 && latest >= 0)
       $display("idle_gates: PASS %0d row-top gates closed from %0d to %0d cycles after the last transfer, last to close %s after %0d cycles, %0d tile gates not checked",
                gates, SETTLE_CYCLES, cycles_after(last_edge), latest_gate, latest, tile_gates);
+    else if (open_gates == 0)
+      $display("idle_gates: PASS %0d row-top gates closed from %0d to %0d cycles after the last transfer, every enable last high before that transfer, %0d tile gates not checked",
+               gates, SETTLE_CYCLES, cycles_after(last_edge), tile_gates);
   end
 
 endmodule
