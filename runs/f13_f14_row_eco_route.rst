@@ -131,6 +131,14 @@ counted above (x 357.3 to 366.3 um, y 105 to 120 um, partly in the strip) holds 
 the row top from its global route stage, about 4 to 5 hours at 14 threads by F12's stage times before any
 sign-off run; the second redoes it from the ECO's repairs.
 
+A probe of the first change (outside make, 8 threads; the global route stage's script on ``cts.odb`` followed by
+``repair_design -slew_margin 20``, legalizing and a second global route) reproduced the stage's route exactly
+(0 overflow, 2,140,076 um, -132.0 ps setup and -15.2 ps fast-corner hold, 7,524 pins over the slew limit), then
+stopped at the start of the slew repair with ``[ERROR GRT-0183] Net net81140: heap underflow during 3D maze
+routing``, in the global router that the repair calls for the nets it changes. Slew repair on the global route's
+wires therefore needs another form before it can be tried, such as the repair on placement parasitics followed by
+a full global route.
+
 The project's own checks on the RTL, run beside these routes
 -------------------------------------------------------------
 
