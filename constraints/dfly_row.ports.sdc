@@ -44,7 +44,8 @@ set_output_delay {*}$axi -max 943 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # resets, west
-# Each reset enters a register at the pin, so it takes the level vector's budget in its own clock.
+# Each reset takes the level vector's budget in its own clock. core_rst_n enters one register at the pin;
+# axi_rst_n also clears the register slave's readies and responses at the edge that samples it.
 set_input_delay {*}$core -max 470 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$axi -max 470 [get_ports axi_rst_n]

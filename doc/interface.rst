@@ -254,7 +254,7 @@ Collisions and ordering
    * - core reset during an accepted access
      - no register changes, SLVERR once the core reset ends
    * - AXI reset during an access
-     - no response, a write takes effect when its address and data were both accepted by the edge that first samples ``axi_rst_n`` low
+     - no response, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the edge that first samples ``axi_rst_n`` low even if a response was raised, and a write takes effect when its address and data were both accepted by that edge
    * - ``CONTROL.ENABLE`` cleared while flits are in the row
      - no credit is returned or forwarded once the change has taken effect (within eight cycles), flits in the row leave it, the credits owed are returned once the bit is set again
    * - ingress record and spine record in one tile in one cycle

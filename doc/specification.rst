@@ -57,7 +57,7 @@ Clocks and resets
 
 A core reset alone clears the datapath, the congestion tables, all credit counters, the configuration registers (to their reset values) and the event counters. While the core logic is in reset the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access that has not been answered by the first ``axi_clk`` edge after the first ``core_clk`` edge that samples ``core_rst_n`` low is answered with SLVERR (read data 0) at the second ``axi_clk`` edge at or after cycle R + 5. The slave waits one ``axi_clk`` cycle more than for a new transfer, because it must see the register file out of reset at both ``core_clk`` edges of an ``axi_clk`` cycle before it answers. A register write that had already run is undone by the reset, which clears every register. A response that was already raised is kept. The first transfer after a core reset is accepted at the first ``axi_clk`` edge at or after cycle R + 5.
 
-An AXI reset alone returns the AXI slave to idle. It drops the transaction in progress without a response. The readies fall at the first ``axi_clk`` edge that samples ``axi_rst_n`` low, so no transfer is accepted after that edge. A register write takes effect when its address and data were both accepted by that edge. Traffic, the tables and the configuration are not affected. The first transfer after an AXI reset is accepted at the third ``axi_clk`` edge after ``axi_rst_n`` is first sampled high.
+An AXI reset alone returns the AXI slave to idle. ``axi_rst_n`` may be low for any number of ``axi_clk`` cycles, one or more. The readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the first ``axi_clk`` edge that samples ``axi_rst_n`` low and stay low until the slave is out of reset, so no transfer is accepted after that edge and no response is given to the access that the reset drops. A register write takes effect when its address and data were both accepted by that edge. Traffic, the tables and the configuration are not affected. The first transfer after an AXI reset is accepted at the third ``axi_clk`` edge after ``axi_rst_n`` is first sampled high.
 
 A row's core reset is asserted together with the core reset of the other seven rows of its router, the link-layer reset of every port partner of the router and the reset of the column spine, because these blocks share credit loops (see the integration notes). It lasts at least 16 ``core_clk`` cycles, and longer than the register stages that a ready bit passes between the two ends of any loop, so that no end leaves reset while it still sees the other end's ready from before the reset. Every credit sender restarts at zero credits and every receiver restarts owing its full depth. The ends of a loop may leave reset in different cycles, because credits wait for the ready bits described under Links and credits. No port accepts a transfer while the logic behind it is in reset: flits at ``port_in_*`` and ``spine_in_*`` are ignored and no credit is returned until the core logic is out of reset.
 
@@ -297,7 +297,7 @@ RTL freeze
 
 The RTL under ``rtl/`` is frozen at commit 43874d2, the last change that the flow runs called for (the row top's clock gates over the allocator inputs and the merge controls, after run C2). A later change to the RTL must name the report line, review finding or failing test that calls for it.
 
-Two changes followed the freeze. Run F1 of the row top reported these enable checks at SS after its clock tree and before repair:
+Three changes followed the freeze. Run F1 of the row top reported these enable checks at SS after its clock tree and before repair:
 
 ::
 
@@ -314,3 +314,12 @@ The same stage, after its repair, still missed at the allocator's state gate, on
    u_alloc/u_gate_state.u_icg/ENA (ICGx1_ASAP7_75t_SL) 1228.4 1278.3  -49.9 (VIOLATED)
 
 The gate's enable read the spine credits and any change of the spine's ready bits, which come from registers along the whole row, up to about 350 um from the gate. The registers that load from them (``credit_lag``, ``rx_ready_last`` and the one-flit and two-flit credit bits of the state copies) now run ungated, and the enable reads neither term. In a cycle in which the old enable was low, no credit arrived, the ready bits were unchanged and no grant of the last cycle was applied, so each of these registers loads its own value. The 296 flops that leave the gate after synthesis lower the row top's share of gated flops from 95.7% to 91.7% (6,861 of 7,482), which still meets the specification's target of 85%. Every function stays the same to the cycle.
+
+The third change was called for by the testbench's ``axi_reset`` run, which failed on the frozen RTL at AXI resets of one and two ``axi_clk`` cycles after an accepted access:
+
+::
+
+   BENCH FAIL cycle 524: write of SCRATCH accepted in cycle 519, axi_rst_n sampled low from cycle 521 and high from 523, BREADY and RREADY low in reset: BVALID 1 BREADY 1 RVALID 0 RREADY 1, response taken at the edge of cycle 525 with no access outstanding
+   BENCH FAIL cycle 497: AXI slave idle in cycle 495, axi_rst_n sampled low from cycle 497 and high from 499, BREADY and RREADY high in reset: AWREADY 1 WREADY 1 ARREADY 1 after the edge of cycle 497, expected low until the slave is out of reset
+
+Every register of the AXI slave was reset by its second reset stage, one ``axi_clk`` edge after the entry register had sampled the pin, and the responses and readies were loaded once more at the first sampling edge. The slave's readies and ``s_axi_bvalid`` and ``s_axi_rvalid`` are now cleared at every edge at which ``axi_rst_n``, the entry register or the second stage is low, and the slave's clock gate opens on a low ``axi_rst_n`` as well. The rest of the slave keeps its two-stage reset, so a write accepted by the first sampling edge still takes effect.

@@ -767,6 +767,7 @@ module dfly_row
 
   row_axi u_axi (
     .clk           (axi_clk),
+    .rst_pin_n     (axi_rst_n),
     .rst_n         (axi_rst_entry_n),
     .scan_en       (scan_en),
     .core_ready    (core_ready),

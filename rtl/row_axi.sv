@@ -2,6 +2,7 @@ module row_axi
   import dfly_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_pin_n,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_ready,
@@ -48,6 +49,12 @@ module row_axi
 
   assign reset = !rst_stage2_n;
 
+  // The readies and responses take the reset from the pin as well, so that
+  // they are low from the first edge that samples it, however short it is.
+  logic handshake_reset;
+
+  assign handshake_reset = reset || !rst_n || !rst_pin_n;
+
   // accepted access
   logic        aw_held;
   logic [11:0] aw_addr;
@@ -63,7 +70,7 @@ module row_axi
   logic axi_enable;
 
   assign axi_enable = reset || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || aw_held || w_held || ar_held
-                      || s_axi_bvalid || s_axi_rvalid || (core_ready != core_up) || !rst_n;
+                      || s_axi_bvalid || s_axi_rvalid || (core_ready != core_up) || !rst_n || !rst_pin_n;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -135,15 +142,19 @@ module row_axi
   assign open_next = rst_n && core_ready && quiet;
 
   always_ff @(posedge axi_gated_clk) begin
-    if (reset) begin
+    if (handshake_reset) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
-      core_up <= 1'b0;
     end else begin
       s_axi_awready <= open_next && !aw_next && !read_alone;
       s_axi_wready <= open_next && !w_next && !read_alone;
       s_axi_arready <= open_next && !ar_next && !aw_next && !w_next;
+    end
+
+    if (reset) begin
+      core_up <= 1'b0;
+    end else begin
       core_up <= core_ready;
     end
   end
@@ -202,7 +213,7 @@ module row_axi
   // request_rdata is the unregistered second half of the register file's read
   // multiplexer, so s_axi_rdata ends a core_clk path of one core cycle.
   always_ff @(posedge axi_gated_clk) begin
-    if (reset) begin
+    if (handshake_reset) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin

@@ -2069,6 +2069,7 @@ module dfly_row_tb;
 
   task automatic test_axi_reset();
     logic [31:0] value;
+    logic [31:0] scratch;
     longint window_start;
     longint flits_start;
     longint egress_start;
@@ -2147,6 +2148,16 @@ module dfly_row_tb;
     if (value != 32'h40 && value != 32'h33) env.fail($sformatf("FADE is %h after the AXI reset, expected 40 or 33",
                                                                value));
 
+    // short resets after an accepted access
+    scratch = 32'h0A0A_0A0A;
+    for (int length = 1; length <= 2; length++) begin
+      short_axi_reset(1'b0, 1'b0, length, 1'b1, scratch);
+      for (int held = 0; held < 2; held++) begin
+        short_axi_reset(1'b1, 1'b1, length, bit'(held), scratch);
+        short_axi_reset(1'b1, 1'b0, length, bit'(held), scratch);
+      end
+    end
+
     wait_cycles(60);
     if (env.spine_flits - flits_start < 8 * (now() - window_start))
       env.fail($sformatf("%0.3f flits per cycle across the AXI resets, expected 8",
@@ -2156,7 +2167,7 @@ module dfly_row_tb;
                      real'(env.egress_flits - egress_start) / real'(now() - window_start)));
     drain();
     check_credits_home();
-    read_expect(A_SCRATCH, 32'h0A0A_0A0A);
+    read_expect(A_SCRATCH, scratch);
     read_expect(A_BIAS, 32'd5);
     read_expect(A_ROUTER, (2 << 8) | 7);
     read_expect(A_CONTROL, 32'h1);
@@ -2184,6 +2195,163 @@ module dfly_row_tb;
       if (now() >= assert_cycle + 6 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         env.fail("AXI slave active while in reset");
     end
+  endtask
+
+  // An AXI reset first sampled two cycles after the axi_clk edge of cycle H, at which the slave accepted a
+  // write or read of SCRATCH or, with accept clear, was idle. The outputs are checked at every core_clk edge,
+  // because the one between two axi_clk edges shows them just after the earlier edge. The dropped write was
+  // accepted before the reset and must take effect.
+  task automatic short_axi_reset(input bit accept, input bit write, input int length, input bit held,
+                                 inout logic [31:0] scratch);
+    string what;
+    string dropped;
+    string first;
+    string readies;
+    logic [31:0] data;
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    bit readies_seen;
+    bit response_seen;
+    bit taken_seen;
+    longint accepted;
+    longint first_low;
+    longint release_cycle;
+    longint cycle;
+    data = scratch ^ (env.random32() | 32'h1);
+    if (!accept) dropped = "AXI slave idle";
+    else if (write) dropped = "write of SCRATCH accepted";
+    else dropped = "read of SCRATCH accepted";
+    if (accept && write) first = "read";
+    else first = "write";
+    if (held) readies = "high in reset";
+    else readies = "low in reset";
+
+    // access on the idle slave
+    @(negedge core_clk);
+    if (accept && write) begin
+      s_axi_awaddr = A_SCRATCH;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else if (accept) begin
+      s_axi_araddr = A_SCRATCH;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = held;
+    s_axi_rready = held;
+    address_done = 1'b0;
+    data_done = !(accept && write);
+    accepted = 0;
+    for (int i = 0; i < 20 && !(address_done && data_done); i++) begin
+      @(posedge axi_clk);
+      if (!accept) address_now = s_axi_awready && s_axi_wready && s_axi_arready;
+      else if (write) address_now = s_axi_awvalid && s_axi_awready;
+      else address_now = s_axi_arvalid && s_axi_arready;
+      data_now = s_axi_wvalid && s_axi_wready;
+      accepted = now();
+      @(negedge core_clk);
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    if (!accept && !address_done) begin
+      env.note("the idle AXI slave does not hold every ready high, so the reset met lower readies");
+    end else if (!(address_done && data_done)) begin
+      if (write) env.fail("write of SCRATCH not accepted by the idle AXI slave");
+      else env.fail("read of SCRATCH not accepted by the idle AXI slave");
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      return;
+    end
+
+    // reset from the next axi_clk edge
+    axi_rst_n = 1'b0;
+    first_low = accepted + 2;
+    release_cycle = first_low + 2 * length;
+    what = $sformatf("%s in cycle %0d, axi_rst_n sampled low from cycle %0d and high from %0d, BREADY and RREADY %s",
+                     dropped, accepted, first_low, release_cycle, readies);
+    readies_seen = 1'b0;
+    response_seen = 1'b0;
+    taken_seen = 1'b0;
+    cycle = accepted;
+    while (cycle < release_cycle + 12) begin
+      @(posedge core_clk);
+      cycle = now();
+
+      // slave quiet through the reset
+      if (!readies_seen && cycle > first_low && cycle <= release_cycle + 4
+          && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        readies_seen = 1'b1;
+        env.fail($sformatf("%s: AWREADY %b WREADY %b ARREADY %b after the edge of cycle %0d, expected low until the slave is out of reset",
+                           what, s_axi_awready, s_axi_wready, s_axi_arready, cycle - 1));
+      end
+      if (!response_seen && cycle <= release_cycle + 8 && (s_axi_bvalid || s_axi_rvalid)) begin
+        response_seen = 1'b1;
+        env.fail($sformatf("%s: BVALID %b RVALID %b after the edge of cycle %0d, expected no response before the first access after the reset",
+                           what, s_axi_bvalid, s_axi_rvalid, cycle - 1));
+      end
+      if (!taken_seen && (cycle - accepted) % 2 == 0 && cycle <= release_cycle + 8
+          && ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready))) begin
+        taken_seen = 1'b1;
+        env.fail($sformatf("%s: BVALID %b BREADY %b RVALID %b RREADY %b, response taken at the edge of cycle %0d with no access outstanding",
+                           what, s_axi_bvalid, s_axi_bready, s_axi_rvalid, s_axi_rready, cycle));
+      end
+
+      // first access after the reset
+      if (cycle == release_cycle + 6 && !(first == "read" ? s_axi_arready : (s_axi_awready && s_axi_wready)))
+        env.fail($sformatf("%s: %s offered from cycle %0d not accepted in cycle R + 6", what, first,
+                           release_cycle + 1));
+      if (cycle == release_cycle + 10) begin
+        if (first == "read" && !(s_axi_rvalid && s_axi_rresp == RESP_OKAY && s_axi_rdata == data))
+          env.fail($sformatf("%s: read in cycle R + 10 RVALID %b RRESP %0d data %h, expected OKAY with %h, the value of the dropped write",
+                             what, s_axi_rvalid, s_axi_rresp, s_axi_rdata, data));
+        if (first == "write" && !(s_axi_bvalid && s_axi_bresp == RESP_OKAY))
+          env.fail($sformatf("%s: write in cycle R + 10 BVALID %b BRESP %0d, expected OKAY", what, s_axi_bvalid,
+                             s_axi_bresp));
+      end
+      if (cycle > release_cycle + 10 && (s_axi_bvalid || s_axi_rvalid))
+        env.fail($sformatf("%s: BVALID %b RVALID %b in cycle %0d after the first access was answered", what,
+                           s_axi_bvalid, s_axi_rvalid, cycle));
+
+      @(negedge core_clk);
+      if (cycle == release_cycle - 2) axi_rst_n = 1'b1;
+      if (cycle == release_cycle) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        if (first == "read") begin
+          s_axi_araddr = A_SCRATCH;
+          s_axi_arvalid = 1'b1;
+        end else begin
+          s_axi_awaddr = A_SCRATCH;
+          s_axi_awvalid = 1'b1;
+          s_axi_wdata = data;
+          s_axi_wstrb = 4'hF;
+          s_axi_wvalid = 1'b1;
+        end
+      end
+      if (cycle == release_cycle + 6) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
+    if (first == "write") read_expect(A_SCRATCH, data);
+    scratch = data;
   endtask
 
   function automatic logic [31:0] byte_lanes(logic [3:0] strobe);
