@@ -221,9 +221,9 @@ Addresses are byte addresses of 32-bit registers. Unused bits read 0 and ignore 
      - 0
      - [31:0] event counter ``e`` of tile ``t``, wrapping
 
-The event counters are ``e`` = 0 flits accepted at the ingress, 1 flits sent on ``port_out``, 2 heads decided minimal, 3 heads decided Valiant, 4 progressive switches, 5 flits dropped for want of a credit. A pulse at a tile's event output in cycle P changes the counter at the end of cycle P + 1. The events are raised as follows: ``route_min`` and ``route_val`` by a decision of rule 5, ``par_switch`` by a switch of rule 6, ``in_flit`` and ``credit_error`` in the flit's cycle 2, ``out_flit`` with the flit at ``port_out``.
+The event counters are ``e`` = 0 flits accepted at the ingress, 1 flits sent on ``port_out``, 2 heads decided minimal, 3 heads decided Valiant, 4 progressive switches, 5 flits dropped for want of a credit. A pulse at a tile's event output in cycle P changes the counter at the end of cycle P + 1. ``route_min`` and ``route_val`` are raised by a decision of rule 5 and ``par_switch`` by a switch of rule 6, each in the head's cycle 5. ``in_flit`` and ``credit_error`` are raised in the flit's cycle 2, and ``out_flit`` with the flit at ``port_out``.
 
-An access to any other address, including ``LOCAL_PORT[r]`` for ``r`` at or above ``TABLE_ENTRIES/16`` and event numbers 6 and 7, is answered with SLVERR. A read of an unmapped address returns 0 and a write to one changes nothing. A write to a read-only register changes nothing and is answered with OKAY. Address bits 1:0 are ignored. A read is answered two ``axi_clk`` cycles after AR is accepted (``s_axi_rvalid`` rises at the next edge), and a write likewise from the edge at which the later of AW and W is accepted, so the slave takes one access every three ``axi_clk`` cycles.
+An access to any other address, including ``LOCAL_PORT[r]`` for ``r`` at or above ``TABLE_ENTRIES/16`` and event numbers 6 and 7, is answered with SLVERR. A read of an unmapped address returns 0 and a write to one changes nothing. A write to a read-only register changes nothing and is answered with OKAY. Address bits 1:0 are ignored. A read is answered two ``axi_clk`` cycles after AR is accepted (``s_axi_rvalid`` rises at the next edge), and a write likewise from the edge at which the later of AW and W is accepted. A read whose AR is accepted at the same edge as the AW or W of a write runs after the write and is answered two ``axi_clk`` cycles after the ``axi_clk`` edge that follows the write's response handshake. Apart from such a read, a new access is accepted at the earliest at the ``axi_clk`` edge after the previous response's handshake, which gives one access every three ``axi_clk`` cycles.
 
 Collisions and ordering
 -----------------------
@@ -252,7 +252,7 @@ Collisions and ordering
    * - AW and AR both valid in one ``axi_clk`` cycle with the slave idle
      - the write is served first
    * - core reset during an accepted access
-     - no register changes, SLVERR once the core reset ends
+     - no register changes, SLVERR once the core reset ends, and a write whose AW or W was accepted before the reset and whose other half is accepted after it ends is answered with SLVERR two ``axi_clk`` cycles after that half
    * - AXI reset during an access
      - no response, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the edge that first samples ``axi_rst_n`` low even if a response was raised, and a write takes effect when its address and data were both accepted by that edge
    * - ``CONTROL.ENABLE`` cleared while flits are in the row

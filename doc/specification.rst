@@ -55,7 +55,7 @@ Clocks and resets
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and synchronous to their own clock. Each passes a reset pipeline of ``RESET_STAGES`` (4) registers: the row entry register, one register in each strip region and at each tile's reset pin, then the unit registers. Every register of a domain leaves reset in the same cycle. Let cycle R be the first ``core_clk`` rising edge at which ``core_rst_n`` is sampled high. The core logic is out of reset from cycle R + 4 on. A reset takes effect through the same stages: with X the first ``core_clk`` edge that samples ``core_rst_n`` low, the unit registers are cleared at the edge of cycle X + 4, so a flit can still appear on ``spine_out`` in cycle X + 4 and none appears from cycle X + 5 until the core logic is out of reset. The ``axi_rst_n`` pipeline has two stages (``axi_clk`` cycles).
 
-A core reset alone clears the datapath, the congestion tables, all credit counters, the configuration registers (to their reset values) and the event counters. While the core logic is in reset the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access that has not been answered by the first ``axi_clk`` edge after the first ``core_clk`` edge that samples ``core_rst_n`` low is answered with SLVERR (read data 0) at the second ``axi_clk`` edge at or after cycle R + 5. The slave waits one ``axi_clk`` cycle more than for a new transfer, because it must see the register file out of reset at both ``core_clk`` edges of an ``axi_clk`` cycle before it answers. A register write that had already run is undone by the reset, which clears every register. A response that was already raised is kept. The first transfer after a core reset is accepted at the first ``axi_clk`` edge at or after cycle R + 5.
+A core reset alone clears the datapath, the congestion tables, all credit counters, the configuration registers (to their reset values) and the event counters. While the core logic is in reset the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. An access that has not been answered by the first ``axi_clk`` edge after the first ``core_clk`` edge that samples ``core_rst_n`` low is answered with SLVERR (read data 0) at the second ``axi_clk`` edge at or after cycle R + 5. The slave waits one ``axi_clk`` cycle more than for a new transfer, because it must see the register file out of reset at both ``core_clk`` edges of an ``axi_clk`` cycle before it answers. A register write that had already run is undone by the reset, which clears every register. A response that was already raised is kept. The first transfer after a core reset is accepted at the first ``axi_clk`` edge at or after cycle R + 5, and not before the ``axi_clk`` edge after the handshake of a response still waiting then or of an SLVERR answer.
 
 An AXI reset alone returns the AXI slave to idle. ``axi_rst_n`` may be low for any number of ``axi_clk`` cycles, one or more. The readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the first ``axi_clk`` edge that samples ``axi_rst_n`` low and stay low until the slave is out of reset, so no transfer is accepted after that edge and no response is given to the access that the reset drops. A register write takes effect when its address and data were both accepted by that edge. Traffic, the tables and the configuration are not affected. The first transfer after an AXI reset is accepted at the third ``axi_clk`` edge after ``axi_rst_n`` is first sampled high.
 
@@ -70,11 +70,11 @@ Every flit-carrying interface (``port_in``, ``port_out``, ``spine_out``, ``spine
 
 The sideband carries the VC in ``side[1:0]``, the head marker in ``side[2]`` and the tail marker in ``side[3]``. ``side[7:4]`` is carried unchanged from ``port_in`` to ``spine_out``. A single-flit packet has both markers set. Flits of one packet follow each other on one VC, and packets on one VC are not interleaved. Flits of different VCs can interleave freely.
 
-A receiver keeps for each VC a count of credits owed. Reset sets it to the buffer depth (32 at the ingress). A departing flit raises it by one. In every cycle in which the count is non-zero, the receiver sends one credit on that VC and lowers the count by one. Reset credits and the credits of departing flits therefore never collide, and all credits reach the sender one per cycle.
+A receiver keeps for each VC a count of credits owed. Reset sets it to the buffer depth (32 at the ingress). A departing flit raises it by one. At the ingress, the credit of a flit granted by the allocator in cycle A is on ``port_in_credit`` in cycle A + 4 unless earlier credits of its VC are still owed. In every cycle in which the count is non-zero, the receiver sends one credit on that VC and lowers the count by one. Reset credits and the credits of departing flits therefore never collide, and all credits reach the sender one per cycle.
 
 A sender keeps for each VC a count of credits held, zero after reset. A returned credit raises it and a sent flit lowers it. A flit is sent only with a credit held. A flit that arrives at the ingress on a VC whose buffer is full is a protocol error of the sender. It is dropped and counted in the tile's credit error counter. A credit that would take a sender above the receiver's depth is also a protocol error. Reset wins in the cycle in which it is asserted, so a flit read in that cycle returns no credit, and nothing is read in the first cycle out of reset. The model checking of this protocol is described in the model checking document.
 
-Every credit loop carries two ready bits, one from each end. The sender's ready (``*_tx_ready``) is high while its credit counters are out of reset, and the receiver's ready (``*_rx_ready``) is high while its buffer and its counts of credits owed are out of reset. Both are low during reset and are driven from registers. A receiver sends credits only while the sender's ready, as registered once at the receiver, is high, and keeps the credits owed until then. A sender counts a credit only in a cycle in which the receiver's ready is high at its pins, and while the receiver's ready is low it holds zero credits and sends no flit. A flit that is in the egress when the partner's ready falls is dropped. A receiver's ready is high in every cycle in which it sends a credit, and its ready and its credits reach the sender through the same number of registers, so that no credit arrives ahead of the ready that makes the sender count it. The two ends of a loop can therefore leave reset in any order and in any cycles without losing or duplicating a credit. A partner or spine column must follow the same two rules.
+Every credit loop carries two ready bits, one from each end. The sender's ready (``*_tx_ready``) is high while its credit counters are out of reset, and the receiver's ready (``*_rx_ready``) is high while its buffer and its counts of credits owed are out of reset. Both are low during reset and are driven from registers. A receiver sends credits only while the sender's ready, as registered once at the receiver, is high, and keeps the credits owed until then. The row's credit outputs are registers, so with ``CONTROL.ENABLE`` set the first credit after a sender's ready rises at the pins in cycle T is in cycle T + 2. A sender counts a credit only in a cycle in which the receiver's ready is high at its pins, and while the receiver's ready is low it holds zero credits and sends no flit. A flit can still leave on ``port_out`` in the first two cycles of a low ``port_out_rx_ready``. The partner is then in reset and ignores it. A flit that is in the egress when the partner's ready falls is dropped. A receiver's ready is high in every cycle in which it sends a credit, and its ready and its credits reach the sender through the same number of registers, so that no credit arrives ahead of the ready that makes the sender count it. The two ends of a loop can therefore leave reset in any order and in any cycles without losing or duplicating a credit. A partner or spine column must follow the same two rules.
 
 .. list-table:: Ready bits of the row's credit loops
    :header-rows: 1
@@ -157,7 +157,7 @@ The table takes up to two merge records and the router's own levels in every cyc
 
 * Ingress record. An accepted head flit whose ``src_group`` equals the own group and whose ``src_router`` differs from the own router and is below ``TABLE_ENTRIES/16`` writes its 16 levels into entries ``16 * src_router`` to ``16 * src_router + 15``. The write happens in the cycle after the ingress register, so a head that follows immediately reads the result.
 * Shared record. The row broadcasts one record per cycle (``merge_in_*``), taken in turn from the tiles' offered records. It is written in the same way.
-* Own row. Entries ``16 * own_router`` to ``16 * own_router + 15`` follow ``glv_in`` in every cycle and are always fresh. Records for the own router are neither written nor offered.
+* Own row. Entries ``16 * own_router`` to ``16 * own_router + 15`` follow ``glv_in`` in every cycle and are always fresh. Records for the own router are neither written nor offered. After a ``ROUTER`` write, the former own row keeps its last levels as fresh entries and then fades like any other row.
 
 When the ingress record and the shared record name the same router in one cycle, the ingress record is written. Every write sets the fresh bit of its entries. A shared record at the ``merge_in`` pins in cycle M is written at the end of cycle M + 1, so a head in route A in cycle M + 2 reads it. Records are written in the order in which they reach the table. Note that a tile's own record can come back on the shared bus a few cycles after it was written, and then overwrites a newer ingress record of the same router. Both are recent reports of one router, so the order is left free.
 
@@ -214,9 +214,9 @@ Input buffer and requests
 
 Each tile buffers 32 flits per VC in three ``ram_1r1w_128x64`` macros used side by side as one 192-bit word (flit, sideband and route). The address is ``vc * 32 + slot``. A flit is written at the end of route B and read when it is granted. A request table in flops keeps, for every buffered flit, its head and tail markers and its route (output column, output row and output VC), so that requests do not wait for the macro.
 
-In every cycle the tile presents, for each input VC, ``req_count`` (the number of buffered flits not yet granted, saturating at 4) and up to four request entries, entry 0 being the oldest flit not yet granted. An entry is ``{head, tail, column[2:0], out_vc[1:0]}`` (bits 6 to 0). Entries at or above the count are zero. Tile grants (``gnt_valid``, ``gnt_vc``) name an input VC. The tile then sends the oldest flit of that VC not yet sent, one cycle after the grant on ``xb_*``. The sideband on ``xb_side`` carries the output VC in bits 1:0 in place of the input VC.
+In every cycle the tile presents, for each input VC, ``req_count`` (the number of buffered flits not yet granted, saturating at 4) and up to four request entries, entry 0 being the oldest flit not yet granted. An entry is ``{head, tail, column[2:0], out_vc[1:0]}`` (bits 6 to 0). Entries at or above the count are zero. Tile grants (``gnt_valid``, ``gnt_vc``) name an input VC. The tile then sends the oldest flit of that VC not yet sent on ``xb_*``, two cycles after the grant is at its ``gnt_*`` pins. The sideband on ``xb_side`` carries the output VC in bits 1:0 in place of the input VC.
 
-The request loop has four cycles. A grant made by the allocator in cycle A is at the tile's ``gnt_*`` pins in cycle A + 1, where it addresses the macro and advances the tile's read pointer. It is reflected in ``req_*`` from cycle A + 3, reaches the allocator's input register at the end of that cycle and is first seen by the allocation in cycle A + 4. The flit appears at ``xb_*`` in cycle A + 3. The allocator therefore keeps, for each input VC, the number of its grants of the last three cycles and considers the entry at that index. A VC can be granted in every cycle, and no flit is granted twice.
+The request loop has four cycles. A grant made by the allocator in cycle A is at the tile's ``gnt_*`` pins in cycle A + 1, where it addresses the macro and advances the tile's read pointer. It is reflected in ``req_*`` from cycle A + 3, reaches the allocator's input register at the end of that cycle and is first seen by the allocation in cycle A + 4. The allocator therefore keeps, for each input VC, the number of its grants of the last three cycles and considers the entry at that index. A VC can be granted in every cycle, and no flit is granted twice.
 
 Head flit latency
 -----------------
@@ -278,12 +278,12 @@ Each tile drives its lane (``xb_*``) along the row. At each column, a multiplexe
 Egress
 ------
 
-The egress registers the spine flit, overwrites ``levels``, ``src_router`` and ``src_group`` of a head flit with the router's ``glv_in``, its own router ID and group, and drives ``port_out`` from a register, three cycles after ``spine_in``. It counts downstream credits per VC (zero after reset, raised by ``port_out_credit``, lowered by each flit sent). Its level is ``min(7, (128 - free) / 16)``, where ``free`` is the sum of the four counts, so it is 7 after reset until the partner's credits return. The row's level registers reset to 0, so ``glv_out`` reads 0 during reset and until the tile's level reaches it, about cycle R + 6. A credit change shows in the level two cycles later, and the level reaches ``glv_out`` two cycles after that. ``glv_in`` passes three row registers (at the west pins, in the middle of the strip and above each half of the row) and one tile register, so a change at the row pins in cycle t reaches all eight tiles together, is in the own row of every table at the end of cycle t + 4 and is in the heads that the egress sends from cycle t + 4. These registers follow ``glv_in`` also during a core reset, so the first heads after a reset carry the router's levels. ``port_out_credit`` is registered, counted and forwarded on ``spine_in_credit`` one credit a cycle per VC, because the column spine sends to the egress on the link partner's credits. A credit at ``port_out_credit`` in cycle X is on ``spine_in_credit`` in cycle X + 2 unless earlier credits of its VC are still waiting. Forwarding waits while ``CONTROL.ENABLE`` is clear or the spine's ``spine_in_tx_ready`` is low, and the credits wait in a count per VC.
+The egress registers the spine flit, overwrites ``levels``, ``src_router`` and ``src_group`` of a head flit with the router's ``glv_in``, its own router ID and group, and drives ``port_out`` from a register, three cycles after ``spine_in``. ``port_out_side`` is ``spine_in_side`` unchanged. It counts downstream credits per VC (zero after reset, raised by ``port_out_credit``, lowered by each flit sent). Its level is ``min(7, (128 - free) / 16)``, where ``free`` is the sum of the four counts, so it is 7 after reset until the partner's credits return. The level assumes a link partner that returns 32 credits per VC after reset, the depth of the ingress at the far end of the link. The row's level registers reset to 0, so ``glv_out`` reads 0 during reset and until the tile's level reaches it, which it shows from cycle R + 6. A credit at ``port_out_credit`` in cycle X shows in the tile's level in cycle X + 3, and a flit on ``port_out`` in cycle P shows in cycle P + 1. The level reaches the row's ``glv_out`` two cycles later. ``glv_in`` passes three row registers (at the west pins, in the middle of the strip and above each half of the row) and one tile register, so a change at the row pins in cycle t reaches all eight tiles together, is in the own row of every table at the end of cycle t + 4 and is in the heads on ``port_out`` from cycle t + 6. These registers follow ``glv_in`` also during a core reset, so the first heads after a reset carry the router's levels. ``port_out_credit`` is registered, counted and forwarded on ``spine_in_credit`` one credit a cycle per VC, because the column spine sends to the egress on the link partner's credits. A credit at ``port_out_credit`` in cycle X is on ``spine_in_credit`` in cycle X + 2 unless earlier credits of its VC are still waiting. Forwarding waits while ``CONTROL.ENABLE`` is clear or the spine's ``spine_in_tx_ready`` is low, and the credits wait in a count per VC.
 
 Merge sharing
 -------------
 
-A tile that writes an ingress record also offers it on ``merge_out_*``, from the head's cycle 3. The egress offers a second kind of record: a head at ``spine_in`` whose ``src_group`` is the own group and whose ``src_router`` is another router of the group still carries that router's ``levels``, written by the egress where the head last left a router. Such a spine record is offered from the second cycle after the head is at ``spine_in``, before the egress overwrites the fields. The tile holds one offered record. A newer record of either kind replaces one that has not been taken, and when both kinds are offered in one cycle the ingress record is kept and the spine record is dropped. In every cycle the row chooses the tile whose record it takes in the next cycle: the first tile, in rotating order from the tile after the last one chosen (tile 0 after reset), that offers a record and is neither the tile taken in this cycle nor the tile acknowledged in this cycle. Choosing a cycle ahead keeps the tiles' ``merge_out_*`` wires out of the selection logic. In the next cycle the row takes the record that tile then offers, and in the cycle after it raises ``merge_out_ack`` at that tile and broadcasts the record on ``merge_in_*`` to all eight tiles. An acknowledge in cycle t takes the record that the tile offered in cycle t - 1. A record first offered in cycle t is taken by cycle t + 9 and written in every table by the end of cycle t + 11, unless a newer record of the same tile replaces it first. A record that is replaced one cycle after it is first offered is therefore never taken, and a tile that offers a new record in every cycle is served every third cycle.
+A tile that writes an ingress record also offers it on ``merge_out_*``, from the head's cycle 3. The egress offers a second kind of record: a head at ``spine_in`` whose ``src_group`` is the own group and whose ``src_router`` is another router of the group still carries that router's ``levels``, written by the egress where the head last left a router. Such a spine record is offered from the second cycle after the head is at ``spine_in``, before the egress overwrites the fields. The tile holds one offered record. A newer record of either kind replaces one that has not been taken, and when both kinds are offered in one cycle the ingress record is kept and the spine record is dropped. In every cycle the row chooses the tile whose record it takes in the next cycle: the first tile, in rotating order from the tile after the last one chosen (from tile 0 after reset), that offers a record and is neither the tile taken in this cycle nor the tile acknowledged in this cycle. Choosing a cycle ahead keeps the tiles' ``merge_out_*`` wires out of the selection logic. In the next cycle the row takes the record that tile then offers, and in the cycle after it raises ``merge_out_ack`` at that tile and broadcasts the record on ``merge_in_*`` to all eight tiles. An acknowledge in cycle t takes the record that the tile offered in cycle t - 1. A record first offered in cycle t is taken by cycle t + 9 and written in every table by the end of cycle t + 11, unless a newer record of the same tile replaces it first. A record that is replaced one cycle after it is first offered is therefore never taken, and a tile that offers a new record in every cycle is served every third cycle.
 
 With spine records, every table hears of a router of the group whenever heads from it arrive at this row or leave through it, in whichever row the local link to that router ends. The router therefore needs only one local link to each other router, and the rows share them (integration notes, section Routing configuration). A router whose heads never pass a row is heard only through that row's fade, which takes its entries to mid-scale.
 
