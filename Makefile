@@ -271,7 +271,8 @@ $(flow_dir)/%/5_3_eco_grt.odb: $(flow_dir)/%/5_3_eco_placed.odb
 # A level whose ECO route settings ($(level)_eco_route) hold ECO_ROUTE_WIRES=global loses every signal wire after
 # the ECO's repairs and is routed again as a whole: globally with the global route stage's script and settings,
 # then in detail. ECO_GLOBAL_ROUTE=separate then only keeps the repairs' session from routing, and
-# ECO_LAYER_ADJUSTMENT is not read.
+# ECO_LAYER_ADJUSTMENT is not read. ECO_ALLOW_CONGESTION=1 lets that global route end with overflow and leaves
+# it to the detailed route.
 eco_rewired = $(filter ECO_ROUTE_WIRES=global,$($(1)_eco_route))
 eco_route_input = $(if $(call eco_rewired,$(1)),5_3_eco_regrt.odb,$(call eco_routed,$(1)))
 
@@ -285,6 +286,7 @@ $(flow_dir)/$(1)/5_3_eco_unwired.odb: $(flow_dir)/$(1)/5_3_eco_placed.odb $(flow
 
 $(flow_dir)/$(1)/5_3_eco_regrt.odb: $(flow_dir)/$(1)/5_3_eco_unwired.odb
 	env $$(call level_env,$(1)) CORNERS="SS FF" $$($(1)_route) $$($(1)_setup) $$($(1)_hold) $$(dont_use) \
+	  $$(patsubst ECO_%,%,$$(filter ECO_ALLOW_CONGESTION=%,$$($(1)_eco_route))) \
 	  REPAIR_AT_GLOBAL_ROUTE=0 IN_ODB=$$< OUT_ODB=$$@ CONGESTION_REPORT=$$(@D)/reports/eco_congestion.rpt \
 	  $$(openroad) -log $$(@D)/5_3_eco_regrt.log flow/openroad/global_route.tcl > /dev/null
 
@@ -298,15 +300,15 @@ $(flow_dir)/$(1)/eco.odb: $(flow_dir)/$(1)/$(call eco_route_input,$(1))
 endef
 $(foreach level,dfly_tile dfly_row,$(eval $(call eco_route_rule,$(level))))
 
-define finish_recipe
-	env THREADS=$(FLOW_THREADS) $($*_finish) IN_ODB=$< OUT_ODB=$@ OUT_DEF=$(@D)/final.def \
-	  $(openroad) -log $(@D)/5_5_fill.log flow/openroad/finish.tcl > /dev/null
-	env LEVEL=$* ODB=$@ OUT=$(@D)/reports $(openroad) -threads $(FLOW_THREADS) scripts/clock_layers.tcl || \
-	  echo "clock layers of $*: see $(@D)/reports/clock_layers.txt"
-endef
+# fill on the ECO's database, or on the routed database where the level's finish settings hold FINISH_SOURCE=route
+finish_source = $(if $(filter FINISH_SOURCE=route,$($(1)_finish)),route,eco)
 
-$(flow_dir)/%/final.odb: $(flow_dir)/%/eco.odb $(flow_dir)/%/final.stamp
-	$(finish_recipe)
+define finish_rule
+$(flow_dir)/$(1)/final.odb: $(flow_dir)/$(1)/$(call finish_source,$(1)).odb $(flow_dir)/$(1)/final.stamp
+	env THREADS=$$(FLOW_THREADS) $$($(1)_finish) IN_ODB=$$< OUT_ODB=$$@ OUT_DEF=$$(@D)/final.def \
+	  $$(openroad) -log $$(@D)/5_5_fill.log flow/openroad/finish.tcl > /dev/null
+endef
+$(foreach level,dfly_tile dfly_row,$(eval $(call finish_rule,$(level))))
 
 # GDS from the DEF and the kit's cell layouts; the macro has no layout of its own
 gds_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -331,13 +333,13 @@ $(flow_dir)/%/final.gds: $(flow_dir)/%/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_gds.log 2>&1 || { tail -20 $(@D)/6_gds.log; rm -f $@; exit 1; }
 
 # final timing as sign-off reads it: one mode and one corner a session, on the extracted parasitics;
-# the functional session also writes the hand-off SDC
+# the slow corner's session of each mode also writes that mode's hand-off SDC
 $(tile)/reports/final.txt: $(tile)/final.odb $(views)/dfly_tile_SS.lib
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    env $(call level_env,dfly_tile) CORNER=$$corner CORNERS=$$corner MODE=$$mode SDC=constraints/dfly_tile.$$mode.sdc \
 	      STAGE=final PARASITICS=spef SPEF=$(views)/dfly_tile_CORNER.spef IN_ODB=$< \
-	      OUT=$(@D)/final_$${mode}_$$corner.txt $$([ $$mode$$corner = funcSS ] && echo OUT_SDC=$(views)/dfly_tile.sdc) \
+	      OUT=$(@D)/final_$${mode}_$$corner.txt $$([ $$corner = SS ] && echo OUT_SDC=$(views)/dfly_tile_$$mode.sdc) \
 	      $(openroad) -log $(@D)/final_$${mode}_$$corner.log flow/openroad/stage_report.tcl > /dev/null || exit 1; \
 	  done; \
 	done
@@ -348,22 +350,43 @@ $(row)/final.spef: $(row)/final.odb flow/openroad/extract.tcl
 	env $(call level_env,dfly_row) IN_ODB=$< OUT_SPEF=$@ $(openroad) -log $(@D)/6_extract.log flow/openroad/extract.tcl > /dev/null
 
 $(row)/reports/final.txt: $(row)/final.odb $(row)/final.spef $(tile_views)
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(row_views)
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    env $(call level_env,dfly_row) CORNER=$$corner CORNERS=$$corner MODE=$$mode SDC=constraints/dfly_row.$$mode.sdc \
 	      STAGE=final PARASITICS=spef SPEF=$(row)/final.spef IN_ODB=$< OUT=$(@D)/final_$${mode}_$$corner.txt \
+	      $$([ $$corner = SS ] && echo OUT_SDC=$(row_views)/dfly_row_$$mode.sdc) \
 	      $(openroad) -log $(@D)/final_$${mode}_$$corner.log flow/openroad/stage_report.tcl > /dev/null || exit 1; \
 	  done; \
 	done
 	cat $(@D)/final_*_*.txt > $@
 
+# the row's views for the chip: abstract LEF, netlist, and Liberty and SPEF one corner a session, each corner
+# on the tile's view of that corner
+row_views := $(row)/views
+
+$(row_views)/dfly_row_SS.lib: $(row)/final.odb $(tile_views) $(common_inputs) flow/openroad/abstract.tcl \
+  constraints/dfly_row.abstract.sdc constraints/dfly_row.ports.sdc
+	mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  env $(call level_env,dfly_row) CORNER=$$corner SDC=constraints/dfly_row.abstract.sdc IN_ODB=$< \
+	    EXTRA_LIBS="$(views)/dfly_tile_$$corner.lib $$(cat $(grade_dir)/libs_SLVT_$$corner.txt)" \
+	    OUT_LIB=$(@D)/dfly_row_$$corner.lib OUT_SPEF=$(@D)/dfly_row_$$corner.spef \
+	    $$([ $$corner = SS ] && echo OUT_LEF=$(@D)/dfly_row.lef OUT_VERILOG=$(@D)/dfly_row.v) \
+	    $(openroad) -log $(@D)/abstract_$$corner.log flow/openroad/abstract.tcl > /dev/null || exit 1; \
+	done
+
+# hand-off of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode
+.PHONY: views
+views: final-tile final-row $(row_views)/dfly_row_SS.lib
+
 # sign-off of every level from a clean checkout: the tile to GDS with its views, the row top on them, the
 # sign-off command on each, then the project's own checks; every step runs even when one before it fails
 .PHONY: signoff
-signoff: final-tile final-row
+signoff: final-tile final-row $(row_views)/dfly_row_SS.lib
 	status=0; \
 	$(MAKE) check-bumps || status=1; \
+	$(MAKE) flow-check-row || status=1; \
 	signoff run signoff/dfly_tile.toml -j $(FLOW_THREADS) --out build/signoff/dfly_tile || status=1; \
 	signoff run signoff/dfly_row.toml -j $(FLOW_THREADS) --out build/signoff/dfly_row || status=1; \
 	$(MAKE) checks || status=1; \

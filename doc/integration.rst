@@ -185,19 +185,21 @@ The Makefile builds the views below from a clean checkout, for the tile and for 
    * - LEF abstract
      - pins, obstructions and supply pins (tile up to M6, row up to M9)
    * - Liberty at SS, TT and FF
-     - each corner written in a separate run, with the grade of that corner and without a driving cell on the clock port
+     - each corner written in a separate run, on that corner's cells, without a driving cell on the clock port and without the grade
    * - Netlist
      - final, with scan
    * - SPEF
      - one extraction, since the kit has one set of RC rules
    * - SDC
-     - ``func`` and ``shift``
+     - ``func`` and ``shift``, as the final timing reads them at SS
    * - Grade set-up script
      - ``flow/grade/grade.py``, to be run on the chip's copy of the kit
    * - Reports
      - per-layer clock wire report and idle power report
 
 The Liberty views are written one corner at a time because, with several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the next level. They are written without a driving cell on the clock port because the timing model would count its delay into every arc.
+
+The views carry no aging or clock-path derate. OpenSTA's timing model leaves derates out of its arcs, and at the next level ``set_timing_derate -cell_delay`` scales a view's clock-to-output arcs but not its setup and hold arcs. Timing on the tile's view therefore checks each tile input without the late data and early clock derates, and each hold check there without the late clock derate. The grade across the tile boundary is applied by timing the row flat with both final netlists and their parasitics under the grade (``scripts/flat_timing.tcl``, part of ``make signoff``), and the chip must time its partitions' boundaries flat in the same way (see Flat timing).
 
 Flat timing
 -----------
@@ -206,7 +208,9 @@ Sign-off of each level does not time the hierarchy flat, and the row is timed wi
 
 * The paths inside the row between ``axi_clk`` and ``core_clk``, with the chip's tree to both pins.
 * The paths between the row's ports and the chip's registers (link layer, column spine, level vector assembly, AXI master), with the chip's clock arrival.
-* Hold at FF across the tile boundary, since a block's hold can read a few picoseconds worse flat than alone.
-* ``core_clk`` skew across the hierarchy, which ``scripts/flat_timing.tcl`` measures for the row alone.
+* Setup and hold across the tile boundary with the grade, which the tile's view leaves out, and hold at FF there, since a block's hold can read a few picoseconds worse flat than alone.
+* ``core_clk`` skew across the hierarchy.
+
+``scripts/flat_timing.tcl`` times the row alone in this way, in both modes at SS and FF: setup and hold across the tile boundary and over the whole row, and the ``core_clk`` skew.
 
 A flat run reads each level's final netlist, links the chip, and reads each level's SPEF, the tile's once for each instance (``-path u_tile_0`` to ``u_tile_7``).

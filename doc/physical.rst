@@ -175,13 +175,13 @@ Row outline
      - Parts
      - Size
    * - Width
-     - 12 um end, eight tiles of 90 um, seven channels of 8 um, 12 um end
-     - 800 um
+     - 1.08 um core margin, 6 um end, eight tiles of 80.84 um, seven channels of 8 um, 6 um end, 1.08 um core margin
+     - 716.9 um
    * - Height
-     - 6 um south band, tiles of 120 um, 4 um halo, 64 um strip, 6 um north band
-     - 200 um
+     - 1.08 um core margin, 6 um south band, tiles of 107.19 um, 4 um gap, 120 um strip, 1.08 um core margin
+     - 239.5 um
 
-The outline is 4:1. The channels between tiles hold no logic. Their 8 um leave room for the tile halos and the row's taps, and stay 4 um below the specification's 12 um, so that the tile can grow by 4 um without moving the row's outline. The south band holds the buffers of the link ports (282 a tile, 2,256 in all, about 3% of the band's area), each under its tile pin so that the wire from row pin to tile pin stays short and straight. The north band does the same for the spine ports. The 4 um halo keeps the strip's cells clear of the tiles' north pins.
+The outline is 2.99:1, short of the specification's near 4:1, and is listed as a miss in the sign-off pending list. The strip's height is set by its horizontal wiring (see Strip wiring) and the width by the tiles. The same parts with the tile turned on its side (107.19 um wide, 80.84 um tall) would give 927.7 x 213.0 um, about 4.4:1, if the tile's macros and pins fit that shape. The channels between tiles hold no logic. Their 8 um leave room for the tile halos and the row's taps, and stay 4 um below the specification's 12 um, so that the tile can grow by 4 um without moving the row's outline. The south band holds the buffers of the link ports (282 a tile, 2,256 in all, about 3% of the band's area), each under its tile pin so that the wire from row pin to tile pin stays short and straight. The spine ports' registers and buffers sit in the column regions along the north edge (see Placement regions). The 4 um gap keeps the strip's cells clear of the tiles' north pins. ``scripts/check_floorplan.py`` holds the placed row to this plan (``make flow-check-row``, part of ``make signoff``) and fails an outline outside 3.5:1 to 4.5:1.
 
 Strip wiring
 ~~~~~~~~~~~~
@@ -228,9 +228,7 @@ The strip's height is set by its horizontal wiring. The row top's cells fill onl
      -
      - 2,223
 
-M4 gives 20.8 horizontal tracks per um and M6 15.6, so the 64 um strip has about 2,330 tracks on the two layers. These alone would be 95% full at this cut, which global routing will not complete. M2 adds 1,780 tracks, of which rails and cell pins leave about half, and with it the cut is about 70% full. M2 is slower (about 0.8 ps/um buffered), so it suits the paths with the most slack, such as the configuration and scan buses (see Timing budgets). This is the tightest figure of the floorplan and is measured by the global routing overflow of the row in the run table.
-
-Run F1 measured this cut on a 64 um strip, and the estimate above fell short by half. Its global route overflowed by 484,522 track units (295,992 on M2, 113,051 on M4 and 43,886 on M6), almost all of it in the middle third of the strip and in the band above the tiles. At least 4,255 nets have pins on both sides of the cut at x = 391 um. Repair and relay buffers split the lanes and buses into many segments, and about 900 of the nets belong to the allocator itself, which lies across the cut. After the router's 25% adjustment and the rails, M2, M4 and M6 give about 44 tracks per um of height, so the strip is 120 um from run F2 on, and the row is 716.9 x 239.5 um. The bump array then has five rows of sites instead of four (integration notes, section Power).
+The logical buses alone give 2,223 wires. Repair and relay buffers split the lanes and buses into segments, and about 900 nets of the allocator itself lie across the cut, so at least 4,255 routed nets cross the cut at x = 391 um (run F1). After the router's 25% adjustment and the rails, M2, M4 and M6 give about 44 tracks per um of height, so the cut needs about 97 um. The 120 um strip gives about 5,300 tracks, so about a fifth of them stay free for detours. M2 is slower (about 0.8 ps/um buffered), so it suits the paths with the most slack, such as the configuration and scan buses (see Timing budgets). The global routing overflow of the row in the run table measures this figure. With the 120 um strip the bump array has five rows of sites (integration notes, section Power).
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -43,7 +43,10 @@ dfly_row_route = ROUTE_LAYERS=M2-M7 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 AL
   REPAIR_AT_GLOBAL_ROUTE=0 ROUTE_RESISTANCE_AWARE=1
 
 # fill
-dfly_row_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*
+# The ECO's route of the repaired row top has not closed in three attempts (F12 to F14, see below), so the row
+# is filled and signed off from its routed database, and the misses that the ECO's repairs address stand in
+# the pending list. make eco-row still builds the ECO.
+dfly_row_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_* FINISH_SOURCE=route
 
 # ECO on the routed row top, as on the tile
 # The row's fast-corner hold is first repaired here (no repair at global route): on F11's routed database 1,308
@@ -63,4 +66,7 @@ dfly_row_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7
 # changed nets had been routed at no layer adjustment into what the kept wires left: it began at 42,744
 # violations and was stopped in its sixteenth iteration, at 139 after the fifteenth; each of the last five took
 # 10 to 20 minutes with the processor time of one to two threads.
-dfly_row_eco_route = ECO_ROUTE_WIRES=global
+# F14 then stopped at the global route with 413 overflow in twelve gcells, where the channel between u_tile_3
+# and u_tile_4 meets the strip, against 0 before the repairs, so that route may end with overflow and the
+# detailed route has to clear it (ECO_ALLOW_CONGESTION). Its violation count decides.
+dfly_row_eco_route = ECO_ROUTE_WIRES=global ECO_ALLOW_CONGESTION=1

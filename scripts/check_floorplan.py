@@ -184,9 +184,10 @@ def check_row(block):
         gap = east.getBBox().xMin() - west.getBBox().xMax()
         if gap > CHANNEL_MAX_UM * dbu or gap < 0:
             fail(f"tiles: {um(gap, dbu):.2f} um between {west.getName()} and {east.getName()} (at most {CHANNEL_MAX_UM})")
+    # near 4:1 is taken as within an eighth of it
     aspect = die.dx() / die.dy()
-    if not 3.0 <= aspect <= 5.0:
-        fail(f"outline: {aspect:.2f}:1, the plan is near 4:1")
+    if not 3.5 <= aspect <= 4.5:
+        fail(f"outline: {aspect:.2f}:1, the specification asks for near 4:1 (3.5 to 4.5)")
 
     # pin sides: links under their tile, spine above it, the rest west, core_clk north middle
     flit = {"port_in_flit": 128, "port_in_side": 8, "port_in_valid": 1, "port_in_credit": 4, "port_in_tx_ready": 1,
