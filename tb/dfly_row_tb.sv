@@ -2156,6 +2156,13 @@ module dfly_row_tb;
         short_axi_reset(1'b1, 1'b1, length, bit'(held), scratch);
         short_axi_reset(1'b1, 1'b0, length, bit'(held), scratch);
       end
+
+      // write or response at the reset edge
+      short_axi_reset(1'b1, 1'b1, length, 1'b1, scratch, 0);
+      for (int held = 0; held < 2; held++) begin
+        short_axi_reset(1'b1, 1'b1, length, bit'(held), scratch, 2);
+        short_axi_reset(1'b1, 1'b0, length, bit'(held), scratch, 2);
+      end
     end
 
     wait_cycles(60);
@@ -2197,12 +2204,14 @@ module dfly_row_tb;
     end
   endtask
 
-  // An AXI reset first sampled two cycles after the axi_clk edge of cycle H, at which the slave accepted a
-  // write or read of SCRATCH or, with accept clear, was idle. The outputs are checked at every core_clk edge,
-  // because the one between two axi_clk edges shows them just after the earlier edge. The dropped write was
-  // accepted before the reset and must take effect.
+  // An AXI reset first sampled lead axi_clk edges after the edge of cycle H, at which the slave accepted a
+  // write or read of SCRATCH or, with accept clear, was idle. With lead 0 the write is taken at the reset edge
+  // itself. With lead 2 its response is raised and waiting at that edge, because BREADY and RREADY stay low
+  // until then. The outputs are checked at every core_clk edge, because the one between two axi_clk edges
+  // shows them just after the earlier edge. The dropped write was accepted by the reset edge and must take
+  // effect.
   task automatic short_axi_reset(input bit accept, input bit write, input int length, input bit held,
-                                 inout logic [31:0] scratch);
+                                 inout logic [31:0] scratch, input int lead = 1);
     string what;
     string dropped;
     string first;
@@ -2227,24 +2236,47 @@ module dfly_row_tb;
     else first = "write";
     if (held) readies = "high in reset";
     else readies = "low in reset";
+    if (lead == 2) readies = {readies, ", the response raised before the reset"};
+    accepted = 0;
 
     // access on the idle slave
-    @(negedge core_clk);
-    if (accept && write) begin
+    if (lead == 0) begin
+      address_done = 1'b0;
+      for (int i = 0; i < 20 && !address_done; i++) begin
+        @(posedge axi_clk);
+        accepted = now() + 2;
+        @(negedge core_clk);
+        address_done = s_axi_awready && s_axi_wready;
+      end
+      if (!address_done) begin
+        env.fail("AWREADY and WREADY not both high on the idle AXI slave");
+        return;
+      end
+
+      // write and reset offered together
       s_axi_awaddr = A_SCRATCH;
       s_axi_awvalid = 1'b1;
       s_axi_wdata = data;
       s_axi_wstrb = 4'hF;
       s_axi_wvalid = 1'b1;
-    end else if (accept) begin
-      s_axi_araddr = A_SCRATCH;
-      s_axi_arvalid = 1'b1;
+      axi_rst_n = 1'b0;
+    end else begin
+      @(negedge core_clk);
+      if (accept && write) begin
+        s_axi_awaddr = A_SCRATCH;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+      end else if (accept) begin
+        s_axi_araddr = A_SCRATCH;
+        s_axi_arvalid = 1'b1;
+      end
     end
-    s_axi_bready = held;
-    s_axi_rready = held;
-    address_done = 1'b0;
-    data_done = !(accept && write);
-    accepted = 0;
+    s_axi_bready = held && lead < 2;
+    s_axi_rready = held && lead < 2;
+    address_done = lead == 0;
+    data_done = lead == 0 || !(accept && write);
     for (int i = 0; i < 20 && !(address_done && data_done); i++) begin
       @(posedge axi_clk);
       if (!accept) address_now = s_axi_awready && s_axi_wready && s_axi_arready;
@@ -2276,9 +2308,21 @@ module dfly_row_tb;
       return;
     end
 
+    // response raised and waiting
+    if (lead == 2) begin
+      @(posedge axi_clk);
+      @(negedge core_clk);
+      if (write && !(s_axi_bvalid && s_axi_bresp == RESP_OKAY))
+        env.fail($sformatf("write of SCRATCH accepted in cycle %0d: BVALID %b BRESP %0d two axi_clk cycles later, expected OKAY",
+                           accepted, s_axi_bvalid, s_axi_bresp));
+      if (!write && !(s_axi_rvalid && s_axi_rresp == RESP_OKAY && s_axi_rdata == scratch))
+        env.fail($sformatf("read of SCRATCH accepted in cycle %0d: RVALID %b RRESP %0d data %h two axi_clk cycles later, expected OKAY with %h",
+                           accepted, s_axi_rvalid, s_axi_rresp, s_axi_rdata, scratch));
+    end
+
     // reset from the next axi_clk edge
     axi_rst_n = 1'b0;
-    first_low = accepted + 2;
+    first_low = accepted + 2 * lead;
     release_cycle = first_low + 2 * length;
     what = $sformatf("%s in cycle %0d, axi_rst_n sampled low from cycle %0d and high from %0d, BREADY and RREADY %s",
                      dropped, accepted, first_low, release_cycle, readies);
@@ -2297,7 +2341,8 @@ module dfly_row_tb;
         env.fail($sformatf("%s: AWREADY %b WREADY %b ARREADY %b after the edge of cycle %0d, expected low until the slave is out of reset",
                            what, s_axi_awready, s_axi_wready, s_axi_arready, cycle - 1));
       end
-      if (!response_seen && cycle <= release_cycle + 8 && (s_axi_bvalid || s_axi_rvalid)) begin
+      if (!response_seen && (cycle > first_low || lead < 2) && cycle <= release_cycle + 8
+          && (s_axi_bvalid || s_axi_rvalid)) begin
         response_seen = 1'b1;
         env.fail($sformatf("%s: BVALID %b RVALID %b after the edge of cycle %0d, expected no response before the first access after the reset",
                            what, s_axi_bvalid, s_axi_rvalid, cycle - 1));
@@ -2326,6 +2371,12 @@ module dfly_row_tb;
                            s_axi_bvalid, s_axi_rvalid, cycle));
 
       @(negedge core_clk);
+      if (cycle == first_low) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = held;
+        s_axi_rready = held;
+      end
       if (cycle == release_cycle - 2) axi_rst_n = 1'b1;
       if (cycle == release_cycle) begin
         s_axi_bready = 1'b1;
