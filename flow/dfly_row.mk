@@ -39,10 +39,11 @@ dfly_row_hold = HOLD_MARGIN=8 HOLD_BUFFER_PERCENT=25 HOLD_DISPLACEMENT=1000,200 
 # enables and the allocator loop, which sizing has not closed, and each setup repair of the row takes about
 # an hour (run F1), so fast-corner hold and slew on routed wires are left to a later pass.
 # Layers are assigned by resistance (run F6, see the global route stage).
-# After the AXI slave's reset change the global route ended with 581 overflow (M7 357, M6 176) in 38 gcells of
-# no horizontal capacity, where the channel between u_tile_3 and u_tile_4 meets the strip and over the tiles'
-# top corners, one to four nets each (run F15). The route goes on to the detailed route, which has to clear it;
-# the routed database counts only with no violation left.
+# After the AXI slave's reset change the global route ended with 581 overflow (M7 357, M6 176), all of it at the
+# top of the channel between u_tile_3 and u_tile_4 (x 355 to 367 um, y 111 to 113.4 um): gcells over the tiles'
+# corners with no or little capacity and one to five nets, and gcells of the channel one to four tracks over
+# (run F15). The route goes on to the detailed route, which has to clear it; the routed database counts only
+# with no violation left.
 dfly_row_route = ROUTE_LAYERS=M2-M7 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 ALLOW_CONGESTION=1 \
   REPAIR_AT_GLOBAL_ROUTE=0 ROUTE_RESISTANCE_AWARE=1
 

@@ -386,6 +386,16 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0
      - as T6
      - this table: ECO and final figures equal to T6's and T7's (ECO before: 9.9 / -1.7 / 1.5 ps, 23 slew pins; final hold at FF +5.8 ps), views as inputs of the row; ``signoff run signoff/dfly_tile.toml -j 6 --record`` with signoff 1.6d ends in SIGNOFF PASS (27 checks); in ``runs/signoff.csv`` only the bench's windows (one cycle later, new first-credit check) and power (13.237 against 13.241 mW) changed
+   * - T9
+     - T6's scripts from an empty build folder on a new machine (``make final-tile``, 8 threads, 37 min)
+     - final and sign-off
+     - +4.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - as T6
+     - `Both levels rebuilt on the AXI slave's reset change <t9_f15_axi_reset.rst>`_ (``signoff run signoff/dfly_tile.toml -j 3``: SIGNOFF PASS, 28 checks; clock layer check fails, 273.13 um outside M5-M6)
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
      - global route
@@ -516,3 +526,23 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 
      - 
      - `Row top's ECO route <f13_f14_row_eco_route.rst>`_
+   * - F15
+     - the row top from synthesis on the register slave's reset change (commit 161eb30), on T9's views; 12 threads
+     - global route stopped with GRT-0116
+     - -126.9 after the hold stage (placement parasitics)
+     - -25,997.1
+     - -21.4 (FF -19.2)
+     - 581 after 30 iterations, at the top of the channel between ``u_tile_3`` and ``u_tile_4``
+     -
+     - 14,124.5 (hold stage)
+     - `Both levels rebuilt on the AXI slave's reset change <t9_f15_axi_reset.rst>`_
+   * - F16
+     - F15's hold stage database, global route allowed to end with overflow (commit 328090d), then detailed route; 12 threads
+     - final, views and sign-off without the DRC and LVS decks (slack, electrical and ir fail)
+     - -367.3 extracted (-392.5 on the global route)
+     - -283,813.0
+     - -94.8 (FF -132.9) extracted
+     - 581 after 30 iterations
+     - 0 after 15 iterations
+     - 14,124.5 (hold stage)
+     - `Both levels rebuilt on the AXI slave's reset change <t9_f15_axi_reset.rst>`_

@@ -275,7 +275,7 @@ def reach(net):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SI":
                 pins.append(iterm)
-            elif inst.getMaster().getName().startswith(("BUF", "INV")):
+            elif inst.getMaster().getName().startswith(("BUF", "INV", "CKBUF", "CKINV", "HB")):
                 stack.append(inst.getFirstOutput().getNet())
     return pins, ports
 

@@ -89,3 +89,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after global placement"
+
+# the register slave answers OKAY or SLVERR only and ignores the protection type, as AXI4-Lite allows
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "only OKAY and SLVERR are answered, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register slave treats every access alike, whatever its protection type"
