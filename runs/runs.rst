@@ -538,7 +538,7 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Both levels rebuilt on the AXI slave's reset change <t9_f15_axi_reset.rst>`_
    * - F16
      - F15's hold stage database, global route allowed to end with overflow (commit 328090d), then detailed route; 12 threads
-     - final, views and sign-off without the DRC and LVS decks (slack, electrical and ir fail)
+     - final, views and sign-off (slack, electrical, clocks and ir fail; the DRC and LVS decks, run on their own, pass)
      - -367.3 extracted (-392.5 on the global route)
      - -283,813.0
      - -94.8 (FF -132.9) extracted

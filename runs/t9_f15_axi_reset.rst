@@ -227,11 +227,23 @@ minutes at 3 threads), the check that applies the grade across the tile boundary
 The row's views were written with the warning ``STA-1062 generated clock axi_clk source pin axi_clk missing
 paths from master clock core_clk``, as the row's own constraints give it; the views were not checked further.
 
+The DRC and LVS decks then ran on the same layout in a run of their own (``signoff run signoff/dfly_row.toml
+-j 4 --only drc,lvs``, 61 minutes):
+
+::
+
+   PASS  lvs          7 of 7 items passed, 516 s
+           note: traced to their pins, and not checked inside: dfly_tile
+   PASS  drc          3 of 3 items passed, 3652 s
+           note: the deck ran on 346 of the die's 1728 windows; --seed draws others
+           note: 165874 markers lie in 18 rules that stock blocks break too, and are not judged
+
 What failed or went unchecked
 -----------------------------
 
 - The row top's setup, hold, slew, clock and IR misses above; the ECO's repairs were not run on F16.
-- The DRC and LVS decks were not run on the row top, nor coverage and mutants on this run (CI runs those).
+- The DRC deck ran on 346 of the row's 1,728 windows, as the sign-off command draws them; coverage and mutants
+  did not run on this layout (CI runs those).
 - The row top's clock trunk has 890.62 um outside M6-M7.
 - The tile's clock layer check fails (above).
 - The row outline is 2.99:1 against the specification's near 4:1, and the floorplan check, now in
