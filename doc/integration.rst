@@ -145,7 +145,7 @@ Power
 
 The row has one supply pair, ``VDD`` and ``VSS``. M8 and M9 carry power only, and the row's supply pins are its M9 straps under the bump sites.
 
-The bump sites lie on a 50 um pitch over the row, at x = 25 + 50i um (i from 0 to 13) and y = 25 + 50j um (j from 0 to 4) from the row's south-west corner, which are the sites that the 716.9 x 239.5 um row holds. ``VDD`` takes the sites where i + j is even and ``VSS`` the others, 35 each. The row's M9 straps run north to south in pairs centred on each column of sites, so that a pad of up to 16 um lands on one strap of each supply. Sign-off feeds each supply at three points 6 um apart along its strap under each pad (``signoff/dfly_row.bumps.toml``, written by ``flow/python/bump_sources.py`` from the row floorplan, which ``make check-bumps`` compares with the committed copy). Of the specification's 3% of static IR drop, 2.0% is allowed from the bumps to the tiles and 1.0% inside a tile (Physical design, section Power grid). Neither share includes the drop above the bumps, which belongs to the chip. The 24 macros count 1.5 mW each in these figures, an estimate on the abstract macro model.
+The bump sites lie on a 50 um pitch over the row, at x = 25 + 50i um (i from 0 to 13) and y = 25 + 50j um (j from 0 to 4) from the row's south-west corner, which are the sites that the 716.9 x 239.5 um row holds. ``VDD`` takes the sites where i + j is even and ``VSS`` the others, 35 each. The row's M9 straps run north to south in pairs every 10 um, with a pair centred on each column of sites, so that a pad of up to 16 um lands on at least one strap of each supply. Sign-off feeds each supply at three points 6 um apart along each of its straps under each pad (``signoff/dfly_row.bumps.toml``, written by ``flow/python/bump_sources.py`` from the row floorplan, which ``make check-bumps`` compares with the committed copy). Of the specification's 3% of static IR drop, 2.0% is allowed from the bumps to the tiles and 1.0% inside a tile (Physical design, section Power grid). Neither share includes the drop above the bumps, which belongs to the chip. The 24 macros count 1.5 mW each in these figures, an estimate on the abstract macro model.
 
 Scan
 ----

@@ -181,7 +181,7 @@ Row outline
      - 1.08 um core margin, 6 um south band, tiles of 107.19 um, 4 um gap, 120 um strip, 1.08 um core margin
      - 239.5 um
 
-The outline is 2.99:1, short of the specification's near 4:1, and is listed as a miss in the sign-off pending list. The strip's height is set by its horizontal wiring (see Strip wiring) and the width by the tiles. The same parts with the tile turned on its side (107.19 um wide, 80.84 um tall) would give 927.7 x 213.0 um, about 4.4:1, if the tile's macros and pins fit that shape. The channels between tiles hold no logic. Their 8 um leave room for the tile halos and the row's taps, and stay 4 um below the specification's 12 um, so that the tile can grow by 4 um without moving the row's outline. The south band holds the buffers of the link ports (282 a tile, 2,256 in all, about 3% of the band's area), each under its tile pin so that the wire from row pin to tile pin stays short and straight. The spine ports' registers and buffers sit in the column regions along the north edge (see Placement regions). The 4 um gap keeps the strip's cells clear of the tiles' north pins. ``scripts/check_floorplan.py`` holds the placed row to this plan (``make flow-check-row``, part of ``make signoff``) and fails an outline outside 3.5:1 to 4.5:1.
+The outline is 2.99:1, short of the specification's near 4:1, and is listed as a miss in the sign-off pending list. The strip's height is set by its horizontal wiring (see Strip wiring) and the width by the tiles. The same parts with the tile turned on its side (107.19 um wide, 80.84 um tall) would give 927.7 x 213.0 um, about 4.4:1, if the tile's macros and pins fit that shape. The channels between tiles hold no rows and no cells, up to the foot of the strip. Cells left in the centre channel made its 6 um mouth the row's only global-route overflow (run F15). The channels' 8 um stay 4 um below the specification's 12 um, so that the tile can grow by 4 um without moving the row's outline. The south band holds the buffers of the link ports (282 a tile, 2,256 in all, about 3% of the band's area), each under its tile pin so that the wire from row pin to tile pin stays short and straight. The spine ports' registers and buffers sit in the column regions along the north edge (see Placement regions). The 4 um gap keeps the strip's cells clear of the tiles' north pins. ``scripts/check_floorplan.py`` holds the placed row to this plan (``make flow-check-row``, part of ``make signoff``) and fails an outline outside 3.5:1 to 4.5:1.
 
 Strip wiring
 ~~~~~~~~~~~~
@@ -382,7 +382,7 @@ Power grid
      - the M6 straps
    * - Row
      - M1 and M2 in the strip and the bands
-     - M7 over the whole row, joined to the tiles' M6 pins and the strip's rails, then M8 and M9 for power alone
+     - M5 (0.12 um wide) at a 5.4 um pitch and M6 (0.288 um wide) at 10.8 um over the strip and the bands, M7 (0.544 um wide) at 10.8 um over the whole row, joined to the tiles' M6 pins, then M8 and M9 for power alone, 2 um wide in pairs every 6 um and 10 um
      - the M9 straps at the bump sites
 
 Taps are placed every 25 um, inside the kit's 30 um. The static IR-drop limit of 3% is shared between the levels, because the tile's current also passes through the row's grid and the drops add.
@@ -406,7 +406,9 @@ Taps are placed every 25 um, inside the kit's 30 um. The static IR-drop limit of
      - bumps to tile M6 pins and strip rails
      - sign-off ``ir`` of the row, fed at the bump sites
 
-Sign-off computes power and IR drop at the typical corner, so the shares are given at 0.70 V. The bumps stand on a 50 um pitch over the row, 14 columns by 4 rows, with VDD and VSS alternating in a checkerboard (the integration notes give the sites). A tile of 90 x 120 um lies under about four sites, two of each supply, so most of a tile's current comes down from the bumps above it rather than along M8 and M9. M9 is thin, so each bump feeds the M9 straps under its pad at several points rather than one. The macros draw 4.5 mW a tile and 36 mW in the row, an estimate on the abstract macro model. Standard-cell power comes from sign-off power on the ``workload`` run.
+Sign-off computes power and IR drop at the typical corner, so the shares are given at 0.70 V. The bumps stand on a 50 um pitch over the row, 14 columns by 5 rows, with VDD and VSS alternating in a checkerboard (the integration notes give the sites). A tile of 90 x 120 um lies under about four sites, two of each supply, so most of a tile's current comes down from the bumps above it rather than along M8 and M9. M9 is thin, so each bump feeds the M9 straps under its pad at several points rather than one.
+
+The row's drop is set mostly in M8 and M9 and in the rails' path up to M5. With single 1.6 um M8 and M9 straps every 25 and 50 um and M5 at 10.8 um, the routed row read 3.48% (run F16). On that database, M8 and M9 in 2 um pairs every 6 and 10 um (2 um is the deck's widest) read 2.20%, and M5 at 5.4 um as well 1.46%. M6 at 5.4 um instead of M5 did as well, but M6 carries the strip's horizontal wiring, so the denser straps go on M5. The macros draw 4.5 mW a tile and 36 mW in the row, an estimate on the abstract macro model. Standard-cell power comes from sign-off power on the ``workload`` run.
 
 Timing budgets
 --------------

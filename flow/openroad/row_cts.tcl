@@ -253,12 +253,16 @@ foreach inst $chain {
 }
 
 # the load pins of the clock net that an input pin's buffer or gate drives, or nothing for a sink
+# Gates that the tree builder cloned are not in the list taken before it ran, so every clock gate counts here.
+# Left out, the 146 spine registers of column 0 behind such a clone were invisible to the pads above them and
+# ended 85 ps past the mean of the port registers at the tree stage (run F16).
 proc loads {iterm} {
   if {[dict exists $::arrivals $iterm]} {
     return {}
   }
   set inst [$iterm getInst]
-  if {![dict exists $::gates $inst] && ![[sta::find_liberty_cell [[$inst getMaster] getName]] is_buffer]} {
+  if {![dict exists $::gates $inst] && ![string match ICG* [[$inst getMaster] getName]] \
+      && ![[sta::find_liberty_cell [[$inst getMaster] getName]] is_buffer]} {
     return {}
   }
   set output [$inst getFirstOutput]

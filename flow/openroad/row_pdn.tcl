@@ -14,16 +14,19 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # rails and straps for the row's own cells, M7 over everything, M8 and M9 for the bumps
-# Each M9 pair is centred on a bump column (x = 25 + 50i um), so that every bump lands on both straps.
+# The static drop read 3.48% against the row's 2.0% with M5 at a 10.8 um pitch and single M8 and M9 straps
+# every 25 and 50 um (run F16). On that database, M8 and M9 straps of the deck's widest 2 um every 6 and 10 um
+# took it to 2.20%, and M5 at half the pitch as well to 1.46%; M7 at half the pitch gained only 0.1%.
+# One M9 pair is centred on each bump column (x = 25 + 50i um), so that every bump lands on both nets' straps.
 # The M6 to M7 and M8 to M9 vias are pitched apart to meet the deck's cut spacing.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $::env(M7_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 50.0 -offset 22.72
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 9.42
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -66,6 +66,37 @@ def main(in_odb, out_odb):
         x = snap(box.xMax() + gap, int(1.728 * dbu))
     strip_low = max(tile.getBBox().yMax() for tile in tiles) + int(float(os.environ["STRIP_GAP"]) * dbu)
 
+    # No cell in the channels between the tiles, up to the foot of the strip. The tiles have no pin on their
+    # sides, so nothing there needs a cell, but the flow left 240 cells in the centre channel (clock loads, hold
+    # and wire buffers, INVx13), whose nets all passed the channel's 6 um mouth: the global route ended with 581
+    # overflow there (run F15), and routed with it the row read -367 ps of setup against -159 ps in F12, whose
+    # global route had none (run F16).
+    channels = [(left.getBBox().xMax(), right.getBBox().xMin()) for left, right in zip(tiles, tiles[1:])]
+    for low, high in channels:
+        odb.dbBlockage_create(block, low, core.yMin(), high, strip_low)
+
+    # rows cut out of the channels, so that they get no taps or fill either
+    # The bands at the row's two ends keep theirs: with no row at some heights, the detailed placer's
+    # check_placement stops on an index out of range.
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if box.yMin() >= strip_low:
+            continue
+        origin_x, origin_y = row.getOrigin()
+        pitch = row.getSpacing()
+        name, site, orient, direction = row.getName(), row.getSite(), row.getOrient(), row.getDirection()
+        pieces, start = [], box.xMin()
+        for low, high in channels:
+            pieces.append((start, low))
+            start = max(start, high)
+        pieces.append((start, box.xMax()))
+        odb.dbRow_destroy(row)
+        for index, (low, high) in enumerate(pieces):
+            low = origin_x + snap(low - origin_x, pitch)
+            count = (high - low) // pitch
+            if count > 0:
+                odb.dbRow_create(block, f"{name}_{index}", site, low, origin_y, orient, direction, count, pitch)
+
     # pins: links under their tile, spine above it, the rest on the west edge and core_clk north in the middle
     taken = set()
     for index, tile in enumerate(tiles):
