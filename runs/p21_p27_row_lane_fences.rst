@@ -1,5 +1,5 @@
 Row placement: lane register and an evenly spread allocator
-==========================================================
+===========================================================
 
 The committed flow of P19 placed the row top legally at -207.8 ps at SS, one crossbar lane into column 0 (``lane_select[5]`` through the column multiplexer into ``spine_out_flit[90]``). Global placement gathers every column multiplexer where the eight lanes meet, near the middle of the strip, and from there the multiplexer's output ran 310 um back to its column's register, behind a chain of eleven ``BUFx3`` repeaters at about 23 um each:
 

@@ -271,10 +271,10 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - placement
      - -30.7
      - -91
-     - 
      -
      -
-     - 
+     -
+     -
      - `Row placement: lane register and an evenly spread allocator <p21_p27_row_lane_fences.rst>`_ (report by hand after make stopped)
    * - P27
      - committed flow of the detailed placement stage on P21's global placement, 8 threads
@@ -510,21 +510,21 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - F12's ECO database; every signal wire removed and the row top routed in detail from the kept guides (changed nets' guides at no layer adjustment); 14 threads
      - ECO detailed route stopped in its sixteenth iteration at 139 violations (42,744 after the first), each of the last five iterations 10 to 20 minutes on one to two threads
      - -111.3 after the ECO's repairs (F12), not routed
-     - 
-     - 
+     -
+     -
      - 0 (F12's ECO global route)
      - 139 after 15 iterations, stopped
-     - 
+     -
      - `Row top's ECO route <f13_f14_row_eco_route.rst>`_
    * - F14
      - F12's ECO database; every signal wire removed and the whole row top routed again, globally at the stage's settings, then in detail; 14 threads
      - the ECO's global route of every net stopped with GRT-0116 (413 overflow, M7 268 and M6 131, at the mouth of the channel between ``u_tile_3`` and ``u_tile_4``)
      - -111.3 after the ECO's repairs (F12), not routed
-     - 
-     - 
+     -
+     -
      - 413 (F12's stage: 0)
-     - 
-     - 
+     -
+     -
      - `Row top's ECO route <f13_f14_row_eco_route.rst>`_
    * - F15
      - the row top from synthesis on the register slave's reset change (commit 161eb30), on T9's views; 12 threads
@@ -546,3 +546,43 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0 after 15 iterations
      - 14,124.5 (hold stage)
      - `Both levels rebuilt on the AXI slave's reset change <t9_f15_axi_reset.rst>`_
+   * - F17a
+     - row top, placement blockage over the channels, rows kept
+     - detail stage stopped at check_placement (6,535 taps off legal rows)
+     - not judged
+     -
+     -
+     -
+     -
+     -
+     - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_
+   * - F17b
+     - row top, rows cut out of every channel and both end bands
+     - detail stage exited with no message (check_placement out of range)
+     - not judged
+     -
+     -
+     -
+     -
+     -
+     - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_
+   * - F17
+     - row top, rows cut out of the seven channels between tiles, denser grid, tree pads past cloned gates (commit 542655c); 10 threads
+     - setup stage (hold stage running at the record)
+     - -147.4 placed; -129.1 after the setup stage
+     - -302.4 placed; -62,844 after the setup stage
+     - +17.8 placed
+     - not reached
+     -
+     - 13,023.4 (placed)
+     - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_
+   * - F17p
+     - probe outside make: F17b's placement with rows added at the west end, committed stage scripts by hand at 6 threads
+     - global route
+     - -136.7 after the setup stage; -447.1 on the global route
+     - -58,519 after the setup stage
+     - -145.1 on the global route
+     - 800 after 30 iterations, at the foot of the strip west of the allocator region
+     -
+     - not measured
+     - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_

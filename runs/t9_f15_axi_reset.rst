@@ -1,5 +1,5 @@
 Both levels rebuilt on the AXI slave's reset change (T9, F15, F16)
-=================================================================
+==================================================================
 
 The build folder was empty on a new machine. The tile was built again from the committed scripts, and the row
 top from synthesis on the RTL of commit 161eb30, whose register slave takes the AXI reset pin at its readies and
