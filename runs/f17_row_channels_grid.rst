@@ -136,11 +136,13 @@ Runs
      - -136.7 ps, TNS -58,519 ps over 1,810 endpoints
      - -126.9 ps, TNS -44,523 ps over 1,601 endpoints
    * - hold stage
-     - running when this record was written
+     - setup -148.2 ps (TNS -46,804.0 ps), hold +0.4 ps at SS and -17.1 ps at FF, 848 pins over the slew
+       limit (``reports/cts_func.txt``)
      - ended
-     - SS -126.9 ps, hold -21.4 ps at SS and -19.2 ps at FF
+     - setup -126.9 ps (TNS -25,997.1 ps), hold -21.4 ps at SS and -19.2 ps at FF, 848 pins over the slew
+       limit
    * - global route
-     - not reached
+     - running when this record was written
      - 43 minutes, 30 congestion iterations, 800 overflow (M6 340, M7 355, M4 37, M2 31, M3 26, M5 11),
        2,330,952 um; setup -447.1 ps, hold -145.1 ps
      - 581 overflow (M7 357, M6 176), 2,269,705 um; setup -392.5 ps, hold -107.8 ps (F16)
@@ -162,7 +164,7 @@ the strip's foot beside it. The next run needs that corner's demand traced befor
 What failed or went unchecked
 -----------------------------
 
-- F17 had not reached its global route when this record was written, so its global and detailed route,
+- F17's global route had not ended when this record was written, so its global and detailed route,
   static drop, port skew and sign-off are not known. The grid's 1.46% and the tree stage's port register
   spread were measured on F16's database, not on F17's.
 - F17p is a probe outside make, on a floorplan that the committed scripts do not build (rows added at the

@@ -568,13 +568,13 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_
    * - F17
      - row top, rows cut out of the seven channels between tiles, denser grid, tree pads past cloned gates (commit 542655c); 10 threads
-     - setup stage (hold stage running at the record)
-     - -147.4 placed; -129.1 after the setup stage
-     - -302.4 placed; -62,844 after the setup stage
-     - +17.8 placed
+     - hold stage (global route running at the record)
+     - -147.4 placed; -129.1 after the setup stage; -148.2 after the hold stage
+     - -302.4 placed; -46,804.0 after the hold stage
+     - +17.8 placed; +0.4 (FF -17.1) after the hold stage
      - not reached
      -
-     - 13,023.4 (placed)
+     - 14,014.6 (hold stage)
      - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_
    * - F17p
      - probe outside make: F17b's placement with rows added at the west end, committed stage scripts by hand at 6 threads
