@@ -142,7 +142,8 @@ Runs
      - setup -126.9 ps (TNS -25,997.1 ps), hold -21.4 ps at SS and -19.2 ps at FF, 848 pins over the slew
        limit
    * - global route
-     - running when this record was written
+     - 45 minutes, 30 congestion iterations, 776 overflow (M7 475, M6 256, M4 20, M2 11, M3 8, M5 6),
+       2,361,000 um; setup -487.7 ps, hold -178.5 ps; the run was stopped there
      - 43 minutes, 30 congestion iterations, 800 overflow (M6 340, M7 355, M4 37, M2 31, M3 26, M5 11),
        2,330,952 um; setup -447.1 ps, hold -145.1 ps
      - 581 overflow (M7 357, M6 176), 2,269,705 um; setup -392.5 ps, hold -107.8 ps (F16)
@@ -151,8 +152,8 @@ F17's worst placed path is a core_clk to axi_clk crossing, ``u_regs/rst_stage3_n
 ``u_axi/s_axi_wready``, through seven wire buffers of about 30 um each (ideal clocks at this stage). The
 placed hold is close to F15's.
 
-The empty channels did not remove the overflow. F17p's congestion report holds 99 gcells, all at x 260 to
-320 um and y 110 to 140 um: the foot of the strip above the channel between ``u_tile_2`` and ``u_tile_3``,
+The empty channels did not remove the overflow. F17's congestion report holds 62 gcells at x 276 to 320 um
+and y 111 to 134 um, and F17p's 99 gcells lie at x 260 to 320 um and y 110 to 140 um: the foot of the strip above the channel between ``u_tile_2`` and ``u_tile_3``,
 where the register file, the merge unit and the allocator region meet (``dfly_row_grt_f17p.png``). Their
 nets are the columns' ``settings`` and ``levels`` buses and ``u_alloc`` and ``u_merge`` nets, which cross
 there horizontally. The global route came out worse than F16's on overflow and on setup. A likely reading,
@@ -164,9 +165,9 @@ the strip's foot beside it. The next run needs that corner's demand traced befor
 What failed or went unchecked
 -----------------------------
 
-- F17's global route had not ended when this record was written, so its global and detailed route,
-  static drop, port skew and sign-off are not known. The grid's 1.46% and the tree stage's port register
-  spread were measured on F16's database, not on F17's.
+- F17 was stopped after its global route, which was worse than F16's on overflow and setup, so no detailed
+  route, static drop, port skew or sign-off of this flow exists. The grid's 1.46% and the tree stage's port
+  register spread were measured on F16's database, not on F17's.
 - F17p is a probe outside make, on a floorplan that the committed scripts do not build (rows added at the
   west end only); its figures point the way and are not a result of the flow.
 - The strip-foot overflow above is not traced further.

@@ -568,11 +568,11 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_
    * - F17
      - row top, rows cut out of the seven channels between tiles, denser grid, tree pads past cloned gates (commit 542655c); 10 threads
-     - hold stage (global route running at the record)
-     - -147.4 placed; -129.1 after the setup stage; -148.2 after the hold stage
+     - global route, then stopped
+     - -147.4 placed; -148.2 after the hold stage; -487.7 on the global route
      - -302.4 placed; -46,804.0 after the hold stage
-     - +17.8 placed; +0.4 (FF -17.1) after the hold stage
-     - not reached
+     - +17.8 placed; +0.4 (FF -17.1) after the hold stage; -178.5 on the global route
+     - 776 after 30 iterations, at the foot of the strip west of the allocator region
      -
      - 14,014.6 (hold stage)
      - `Row top with empty channels, a denser grid and the cloned clock gates padded <f17_row_channels_grid.rst>`_

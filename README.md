@@ -8,7 +8,7 @@ The picture shows the tile as routed in run T5 (80.8 x 107.2 um die): the macros
 
 **Neither level is signed off.** The tile passes the sign-off command: run T9, a rebuild of the committed scripts from an empty build folder, ends in SIGNOFF PASS with 28 checks (setup +4.2 ps and hold +6.4 ps at SS, recorded in `runs/signoff.csv`), as T6 to T8 did. Its clock trunk, however, has 273.13 um of wire outside M5-M6, so the project's clock layer check fails and the tile misses that target (pending list). The row top was rebuilt from synthesis on the register slave's reset change (F15). It placed and repaired better than before (setup -126.9 ps at SS after the hold stage, against -147.6 ps in F12), but its global route ended with 581 overflow at the top of the channel between the two centre tiles. With that overflow left to the detailed route (F16), the detailed route ended with no violation after 15 iterations, and the row was filled, streamed to GDS, extracted, timed and written as views. Its timing is far from closed: at SS with extracted parasitics setup is -367.3 ps and hold -94.8 ps, at FF hold is -132.9 ps, and 11,345 pins exceed the slew limit, misses that were already on the global route (-392.5 ps). The ECO's repairs, which took F12 from -158.8 ps to -111.3 ps, have not been run on this database, since their route missed in three attempts (F12 to F14), so the row is filled from its routed database and the misses stand in the pending list. The sign-off command on the routed row fails slack, electrical, clocks, ir (3.48% static drop against 2.0%) and record, while its DRC and LVS decks pass in a run of their own, and the project's flat timing (setup -222.9 ps across the tile boundary, skew 242.0 ps) and clock layer check (890.62 um of the row's trunk outside M6-M7) fail too (F16 record). The row outline is 2.99:1 against the specification's near 4:1.
 
-Those row figures are of the flow before commit 542655c. That commit empties the channels between the tiles of rows and cells, puts M5 at a 5.4 um pitch and M8 and M9 in 2 um pairs every 6 and 10 um, and lets the row tree's pads see the clock gates that the tree builder clones. On F16's database the new grid reads 1.46% of static drop on VDD against 3.48%, and on F16's placement the new pad pass keeps the registers on port paths within 47 ps of their mean at the tree stage (placement parasitics). The run on it (F17) read -148.2 ps of setup and +0.4 ps of hold at SS after its hold stage (F15: -126.9 ps and -21.4 ps). A probe ahead of it (F17p) overflowed the global route by 800 at the foot of the strip west of the allocator region and read -447.1 ps there, worse than F16, so the empty channels moved the congestion rather than removing it (F17 record).
+Those row figures are of the flow before commit 542655c. That commit empties the channels between the tiles of rows and cells, puts M5 at a 5.4 um pitch and M8 and M9 in 2 um pairs every 6 and 10 um, and lets the row tree's pads see the clock gates that the tree builder clones. On F16's database the new grid reads 1.46% of static drop on VDD against 3.48%, and on F16's placement the new pad pass keeps the registers on port paths within 47 ps of their mean at the tree stage (placement parasitics). The run on it (F17) read -148.2 ps of setup and +0.4 ps of hold at SS after its hold stage (F15: -126.9 ps and -21.4 ps), but its global route overflowed by 776 at the foot of the strip west of the allocator region and read -487.7 ps, worse than F16, so the empty channels moved the congestion rather than removing it. F17 was stopped there (F17 record).
 
 The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Three changes followed it: at commits d1fb12d and 4afd6a1, each on report lines of run F1, and at commit 161eb30 on the testbench's failing `axi_reset` run (specification, section RTL freeze).
 
