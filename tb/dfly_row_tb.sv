@@ -1856,6 +1856,10 @@ module dfly_row_tb;
     access_across_core_reset(1'b1, 1);
     access_across_core_reset(1'b1, 2);
 
+    // accesses held through a core reset and dropped by an AXI reset during it
+    access_across_both_resets(1'b0);
+    access_across_both_resets(1'b1);
+
     // core reset in mid-traffic with an access in the first cycle after it
     restore_traffic();
     check_full_rate(100, 100, "before the third core reset");
@@ -1963,6 +1967,67 @@ module dfly_row_tb;
     read_expect(A_SCRATCH, 32'h0);
     restore_traffic();
     check_full_rate(100, 200, $sformatf("after a core reset %0d cycles after an accepted %s", delay,
+                                        write ? "write" : "read"));
+  endtask
+
+  // An access accepted at the axi_clk edge of cycle H meets a core reset first sampled in cycle H + 1, so that it
+  // is lost and held until the core logic leaves reset, and an AXI reset from six cycles later, released with
+  // the core reset. The AXI reset drops the held access (specification, section Clocks and resets): no response
+  // may follow it, and the next access must be answered.
+  task automatic access_across_both_resets(bit write);
+    string what;
+    bit accepted;
+    longint handshake;
+    longint release_cycle;
+    write_expect(A_SCRATCH, env.random32() | 32'h1);
+    @(negedge core_clk);
+    if (write) begin
+      s_axi_awaddr = A_SCRATCH;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = env.random32();
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = A_SCRATCH;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    accepted = 1'b0;
+    for (int i = 0; i < 20 && !accepted; i++) begin
+      @(posedge axi_clk);
+      accepted = write ? (s_axi_awready && s_axi_wready) : s_axi_arready;
+      handshake = now();
+      @(negedge core_clk);
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (!accepted) env.fail("access not accepted by the idle AXI slave");
+    what = $sformatf("%s accepted in cycle %0d, core reset from cycle %0d, AXI reset from cycle %0d",
+                     write ? "write" : "read", handshake, handshake + 1, handshake + 7);
+    set_modes(MODE_OFF);
+    core_rst_n = 1'b0;
+    wait_until(handshake + 6);
+    @(negedge core_clk);
+    axi_rst_n = 1'b0;
+    wait_cycles(8);
+    release_resets(1'b1, 1'b1, release_cycle);
+
+    // The monitor fails any response while the slave is in reset or without an accepted access; the first
+    // edge at which a lost access would be answered is R + 7.
+    while (now() < release_cycle + 40) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid || s_axi_rvalid)
+        env.fail($sformatf("%s: %s answered in cycle %0d, after the AXI reset dropped it", what,
+                           s_axi_bvalid ? "write" : "read", now()));
+    end
+    @(negedge core_clk);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    read_expect(A_SCRATCH, 32'h0);
+    restore_traffic();
+    check_full_rate(100, 200, $sformatf("after an AXI reset during a core reset that met an accepted %s",
                                         write ? "write" : "read"));
   endtask
 
