@@ -180,7 +180,7 @@ stage_report = mkdir -p $(flow_dir)/$(1)/reports; \
 # the row top builds its tree around the tiles' own insertion delay, and repairs setup on it in a stage of its
 # own; the tile repairs setup in its tree stage
 cts_script = $(if $(filter dfly_row,$(1)),flow/openroad/row_cts.tcl,flow/openroad/cts.tcl)
-cts_inputs = $(call cts_script,$(1)) $(if $(filter dfly_row,$(1)),flow/openroad/row_regions.tcl)
+cts_inputs = $(call cts_script,$(1)) $(if $(filter dfly_row,$(1)),flow/openroad/row_regions.tcl,flow/openroad/clock_slew.tcl)
 cts_values = $($(1)_cts) $(if $(filter dfly_row,$(1)),,$($(1)_setup))
 
 $(flow_dir)/%/cts.stamp: FORCE
@@ -249,7 +249,8 @@ eco_routed = $(if $(call eco_separate,$(1)),5_3_eco_grt.odb,5_3_eco_placed.odb)
 
 $(flow_dir)/%/eco.stamp: FORCE
 	@STAMP_VALUES="$($*_eco) $($*_route)" $(stamp) $@ $(call post_inputs,$*) \
-	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/row_regions.tcl flow/openroad/detail_route.tcl \
+	  flow/openroad/extract.tcl flow/openroad/eco.tcl flow/openroad/clock_slew.tcl flow/openroad/row_regions.tcl \
+	  flow/openroad/detail_route.tcl \
 	  $(if $(call eco_separate,$*),flow/openroad/global_route.tcl)
 
 # The ECO saves a database after each of its sessions, so that a stopped detailed route starts again from the

@@ -16,9 +16,12 @@ dfly_tile_place = REPAIR_SETUP=1 DETAIL_DISPLACEMENT= FLOP_VT=L SCAN_INVERTER=IN
   SCAN_CHAINS=core_clk:0,1,2,3
 
 # clock tree and its repair
+# Clock drivers are resized to 34 ps at SS on placement parasitics, 15% under the specification's 40 ps: T9's
+# macro clock buffers read 64.6 ps at its tree stage and were reported at 70.5 ps routed and extracted (+9%).
+# The ECO resizes them again on extracted parasitics to 38 ps.
 dfly_tile_cts = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_TREE_BUFFER=BUFx8_ASAP7_75t_L \
   CTS_BUFFERS=BUFx4_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L MACRO_BUFFER=BUFx12f_ASAP7_75t_L MACRO_BUFFER_DELAY=50 MACRO_CANDIDATES=8 \
-  CTS_MAX_FANOUT=10
+  CTS_MAX_FANOUT=10 CLOCK_SLEW_TARGET=34
 dfly_tile_setup = SETUP_MARGIN=10 REPAIR_PASSES=100
 # Hold is kept 12 ps clear, because flat timing of the row reads hold inside a tile 4 to 6 ps worse than the tile
 # alone, and the slow corner, repaired after the tree, lost 2.5 ps to the global route and another 2 ps to
@@ -34,7 +37,7 @@ dfly_tile_route = ROUTE_LAYERS=M2-M6 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 A
 # ECO on the routed tile
 # The flow's extraction gave exactly sign-off's slews and hold on T5, so the slew margin only covers the nets
 # that the ECO routes again and their neighbours' coupling. Hold is kept 6 ps clear for flat timing of the row.
-dfly_tile_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+dfly_tile_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET=38
 
 # fill
 dfly_tile_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*

@@ -54,6 +54,10 @@ set root_buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$port_
 set root_net [[[$block findInst [get_full_name $root_buffer]] getFirstOutput] getNet]
 set port_net [$port_bterm getNet]
 
+# clock transitions under the target before the arrivals below are measured (clock_slew.tcl)
+source [file dirname [info script]]/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_SLEW_TARGET) {estimate_parasitics -placement}
+
 # buffers reached from the clock port through buffers alone, in order from the port
 proc ungated_buffers {} {
   set found {}
@@ -148,9 +152,12 @@ while 1 {
   odb::dbNet_destroy $output_net
 }
 
-# Each macro gets a buffer of its own beside its clock pins, fed from one of the ungated buffers. The candidates
-# are those whose output arrives nearest the mean less MACRO_BUFFER_DELAY at the first corner, and each macro
-# keeps the one that brings its pins nearest the mean at both corners, measured with the new wires.
+# Each macro clock pin gets a buffer of its own beside it, fed from one of the ungated buffers. A pin takes 25 fF,
+# and one BUFx12f for both pins of a macro reached 64.6 ps at SS on placement parasitics. The candidates are those
+# whose output arrives nearest the mean less MACRO_BUFFER_DELAY at the first corner, and each pin keeps the one
+# that brings it nearest the mean at both corners, measured with the new wires, among those whose net stays
+# under the clock transition target with the new wire. A delay buffer far from the macros that fed two macro
+# buffers had to be split, and the split moved the long wire to the net ahead of it, six times in a row.
 set first [lindex $::env(CORNERS) 0]
 set mean [lindex [dict get $means $first] 0]
 set ranked {}
@@ -162,37 +169,40 @@ set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 $::env(MACRO
 
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_BUFFER)]
 dict for {name iterms} $macro_pins {
-  set box [[lindex $iterms 0] getBBox]
-  set suffix [regsub -all {[^A-Za-z0-9_]} $name _]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$suffix]
-  set clock_net [odb::dbNet_create $block clknet_macro_$suffix]
-  $clock_net setSigType CLOCK
-  [$buffer getFirstOutput] connect $clock_net
   foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set suffix [regsub -all {[^A-Za-z0-9_]} $name/[[$iterm getMTerm] getName] _]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$suffix]
+    set clock_net [odb::dbNet_create $block clknet_macro_$suffix]
+    $clock_net setSigType CLOCK
+    [$buffer getFirstOutput] connect $clock_net
     $iterm connect $clock_net
-  }
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  set input [$buffer getFirstInput]
-  set sink $name/[[[lindex $iterms 0] getMTerm] getName]
-  set best ""
-  foreach inst $candidates {
-    $input connect [[$inst getFirstOutput] getNet]
-    estimate_parasitics -placement
-    set offset 0
-    foreach corner $::env(CORNERS) {
-      set offset [expr {max($offset, abs([arrival $sink $corner] - [lindex [dict get $means $corner] 0]))}]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer getFirstInput]
+    set sink $name/[[$iterm getMTerm] getName]
+    set best ""
+    foreach inst $candidates {
+      $input connect [[$inst getFirstOutput] getNet]
+      estimate_parasitics -placement
+      set offset 0
+      foreach corner $::env(CORNERS) {
+        set offset [expr {max($offset, abs([arrival $sink $corner] - [lindex [dict get $means $corner] 0]))}]
+      }
+      set over [expr {[lindex [clock_slew_worst [[$inst getFirstOutput] getNet]] 0] > $::env(CLOCK_SLEW_TARGET)}]
+      if {$best eq "" || $over < $best_over || ($over == $best_over && $offset < $best_offset)} {
+        set best $inst
+        set best_offset $offset
+        set best_over $over
+      }
+      $input disconnect
     }
-    if {$best eq "" || $offset < $best_offset} {
-      set best $inst
-      set best_offset $offset
-    }
-    $input disconnect
+    $input connect [[$best getFirstOutput] getNet]
+    puts [format "macro %s: %s fed from %s, %.1f ps from the mean" $sink [$buffer getName] [$best getName] $best_offset]
   }
-  $input connect [[$best getFirstOutput] getNet]
-  puts [format "macro %s: %s fed from %s, %.1f ps from the mean" $name [$buffer getName] [$best getName] $best_offset]
 }
-estimate_parasitics -placement
+# the buffers that feed the macro buffers carry more load now
+repair_clock_slew $::env(CLOCK_SLEW_TARGET) {estimate_parasitics -placement}
 dict for {name iterms} $macro_pins {
   foreach iterm $iterms {
     set pin $name/[[$iterm getMTerm] getName]
@@ -214,6 +224,11 @@ report_clock_latency -digits 1
 # setup here, hold in a session of its own
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 detailed_placement
+# Legalizing and the setup repair, which also sizes clock gates for their enables, took one net of the tile from
+# under the target to 40.6 ps, so the clock transitions are repaired once more on the legal placement.
+if {[repair_clock_slew $::env(CLOCK_SLEW_TARGET) {estimate_parasitics -placement}]} {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -53,6 +53,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+# repair_design leaves clock nets alone; a level that sets ECO_CLOCK_SLEW_TARGET resizes their drivers
+if {[info exists ::env(ECO_CLOCK_SLEW_TARGET)]} {
+  source [file dirname [info script]]/clock_slew.tcl
+  repair_clock_slew $::env(ECO_CLOCK_SLEW_TARGET)
+}
 
 # hold at the fast corner under its own derates, where the slow corner reads optimistic and is left alone
 set fast [lindex $::env(CORNERS) end]
