@@ -12,9 +12,11 @@ checks_selftest := $(checks_dir)/selftest
 
 .PHONY: checks check-scan check-four-state check-stats check-clock-layers check-power check-flat checks-selftest \
   checks-selftest-scan checks-selftest-four-state checks-selftest-stats checks-selftest-clock-layers \
-  checks-selftest-power checks-selftest-flat check-idle-gates checks-selftest-idle-gates
+  checks-selftest-power checks-selftest-flat check-idle-gates checks-selftest-idle-gates check-clock-transition \
+  checks-selftest-clock-transition
 
-checks: check-scan check-four-state check-idle-gates check-stats check-clock-layers check-power check-flat
+checks: check-scan check-four-state check-idle-gates check-stats check-clock-layers check-clock-transition check-power \
+  check-flat
 
 # both levels run even when the first fails
 check-scan:
@@ -43,6 +45,26 @@ check-clock-layers:
 	done; \
 	exit $$status
 
+# transition on clock nets against the specification's 40 ps, each mode and corner in a session of its own, on
+# each level's extracted parasitics: the tile's views and the row top's final SPEF
+check_clock_limit_ps := 40
+check_clock_env = GRADE_DIR=build/grade LIMIT_PS=$(check_clock_limit_ps) THREADS=$(CHECK_THREADS)
+check_clock_row_libs = EXTRA_CORNER_LIBS="$(checks_flow)/dfly_tile/views/dfly_tile_CORNER.lib build/grade/libs_SLVT_CORNER.txt"
+
+check-clock-transition:
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    env $(check_clock_env) LEVEL=dfly_tile MODE=$$mode CORNER=$$corner ODB=$(checks_tile_db) \
+	      SDC=constraints/dfly_tile.$$mode.sdc SPEF=$(checks_flow)/dfly_tile/views/dfly_tile_$$corner.spef \
+	      $(checks_openroad) scripts/clock_transition.tcl || status=1; \
+	    env $(check_clock_env) $(check_clock_row_libs) LEVEL=dfly_row MODE=$$mode CORNER=$$corner ODB=$(checks_row_db) \
+	      SDC=constraints/dfly_row.$$mode.sdc SPEF=$(checks_flow)/dfly_row/final.spef $(checks_openroad) \
+	      scripts/clock_transition.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # activity from the testbench on the final netlists, then idle against full load at each level
 check-power:
 	python3 scripts/power_activity.py --out $(checks_dir)/power --threads $(CHECK_THREADS)
@@ -57,7 +79,7 @@ check-flat:
 
 # Each check on its bad inputs: it must fail, and say why. A case whose inputs do not exist yet fails here too.
 checks-selftest: checks-selftest-scan checks-selftest-four-state checks-selftest-idle-gates checks-selftest-stats \
-  checks-selftest-clock-layers checks-selftest-power checks-selftest-flat
+  checks-selftest-clock-layers checks-selftest-clock-transition checks-selftest-power checks-selftest-flat
 
 checks-selftest-scan:
 	mkdir -p $(checks_selftest)
@@ -102,6 +124,17 @@ checks-selftest-clock-layers:
 	  $(checks_openroad) scripts/clock_layers.tcl; then \
 	  echo "clock_layers passed a trunk on M2"; exit 1; fi
 	grep -F -f tests/cases/check_clock_layers_m2.expected $(checks_selftest)/clock_bad/clock_layers.txt
+
+# the routed tile with BUFx2 in place of its macro clock buffers
+checks-selftest-clock-transition:
+	mkdir -p $(checks_selftest)
+	$(checks_python_odb) tests/cases/check_clock_transition_weak.py $(checks_tile_db) $(checks_selftest)/clock_weak.odb
+	if env $(check_clock_env) LEVEL=dfly_tile MODE=func CORNER=SS ODB=$(checks_selftest)/clock_weak.odb \
+	  SDC=constraints/dfly_tile.func.sdc SPEF=$(checks_flow)/dfly_tile/views/dfly_tile_SS.spef \
+	  OUT=$(checks_selftest)/clock_weak $(checks_openroad) scripts/clock_transition.tcl; then \
+	  echo "clock_transition passed a tile whose macro clock buffers are BUFx2"; exit 1; fi
+	grep -E "^FAIL clock_transition dfly_tile func SS: [1-9][0-9]* of [0-9]+ clock pins over 40 ps, worst [0-9.]+ ps at " \
+	  $(checks_selftest)/clock_weak/clock_transition_func_SS.txt
 
 checks-selftest-power:
 	if env LEVEL=dfly_tile IDLE_VCD=$(checks_selftest)/absent.vcd OUT=$(checks_selftest)/power_missing \
