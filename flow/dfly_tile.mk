@@ -37,7 +37,10 @@ dfly_tile_route = ROUTE_LAYERS=M2-M6 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 A
 # ECO on the routed tile
 # The flow's extraction gave exactly sign-off's slews and hold on T5, so the slew margin only covers the nets
 # that the ECO routes again and their neighbours' coupling. Hold is kept 6 ps clear for flat timing of the row.
-dfly_tile_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET=38
+# On T10 the ECO read +2.2 ps of setup at SS and the routed, extracted tile -5.7 ps after it, so setup is
+# repaired 10 ps clear.
+dfly_tile_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET=38 \
+  ECO_SETUP_MARGIN=10
 
 # fill
 dfly_tile_finish = FILL_CELLS=DECAP*_ASAP7_75t_*,FILLER*_ASAP7_75t_*

@@ -82,8 +82,10 @@ foreach pin $hold_pins {
   insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
 }
 # A level with many setup misses bounds the moves of this repair (ECO_SETUP_ITERATIONS), as after its tree.
+# ECO_SETUP_MARGIN (0 unless set) covers what routing the changed nets again costs the paths through them.
 set bound [expr {[info exists ::env(ECO_SETUP_ITERATIONS)] ? [list -max_iterations $::env(ECO_SETUP_ITERATIONS)] : {}}]
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning {*}$bound
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning {*}$bound
 report_corners repaired
 
 # legal placement of new and resized cells around the others
