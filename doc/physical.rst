@@ -310,7 +310,9 @@ The placer does not see the regions. After global placement, each region's membe
 Clock trees
 -----------
 
-The tile tree starts at the ``core_clk`` pin on the tile's north edge. Each functional group (ingress datapath, table, buffer, egress) has its clock gate near the root, with stage gates below it, so that at idle only the fade timer and the trunk toggle. Above the leaf level the tree routes on M5 and M6. The tree builder would put the macros on a tree of their own and clock them well ahead of the flops around them, so the macros' clock pins are disconnected before tree synthesis and joined to the buffer unit's leaf level after it.
+The tile tree starts at the ``core_clk`` pin on the tile's north edge. Each functional group (ingress datapath, table, buffer, egress) has its clock gate near the root, with stage gates below it, so that at idle only the fade timer and the trunk toggle. Above the leaf level the tree routes on M5 and M6. The tree builder would put the macros on a tree of their own and clock them well ahead of the flops around them, so the macros' clock pins are disconnected before tree synthesis and joined to the buffer unit's leaf level after it, each pin through a buffer of its own beside it: a macro clock pin takes 25 fF, and one ``BUFx12f`` for both pins of a macro reached 64.6 ps at SS.
+
+The tree builder, the repairs and the hold buffers leave clock nets alone, and the tree as built had 213 clock pins over the specification's 40 ps at SS on placement parasitics, most of them at the outputs of ``ICGx1`` gates, whose drive equals that of ``ICGx2``. The tile's tree stage therefore resizes the driver of every clock net whose worst pin at SS is over 34 ps to the next stronger buffer or gate (``BUFx4`` to ``BUFx24``, ``ICGx1`` to ``ICGx8DC``), and splits a net whose driver is already the strongest: a copy of the driver takes the sinks of the far half. It does so after the tree, after the macro buffers and once more after the setup repair (``flow/openroad/clock_slew.tcl``). The ECO on the routed tile repeats it on extracted parasitics with a target of 38 ps. ``scripts/clock_transition.tcl`` measures the result at each corner and mode, since the sign-off command judges clock slew only at registers' clock pins against its own bar at TT, and OpenSTA's slew check in these sessions does not report clock pins over the SDC's clock-path limit. On the routed tile of run T11 no clock pin is over 40 ps at any corner (worst 34.60 ps at SS), where the tile before this repair had 403 pins over at SS and 7 at TT. The repair widened the tree's spread at SS from 67.8 ps to 80.6 ps in the final report, and the ECO repairs setup 10 ps clear because routing its changed nets again cost 8 ps on T10.
 
 The row tree starts at the ``core_clk`` pin in the middle of the north edge. It is a balanced tree of three levels on M6 (horizontal) and M7 (vertical) that gives each of the eight tile clock pins the same wire length of about 420 um, and it also feeds the strip's register groups. Each tile branch is balanced against the tile's own insertion delay, so that tile registers and strip registers see the same arrival. The crossbar columns and the register file have their gates near the root of their branches.
 

@@ -396,6 +396,66 @@ Each row is one flow run that decided something. Slack figures are at SS with OC
      - 0
      - as T6
      - `Both levels rebuilt on the AXI slave's reset change <t9_f15_axi_reset.rst>`_ (``signoff run signoff/dfly_tile.toml -j 3``: SIGNOFF PASS, 28 checks; clock layer check fails, 273.13 um outside M5-M6)
+   * - T9b
+     - T9's flow (commit 6017d21) from an empty build folder on a new machine, separate checkout (``make final-tile``, 4 threads)
+     - final
+     - +4.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,142.1
+     - `Tile clock transitions under 40 ps <t10_tile_clock_transition.rst>`_: T9's figures to the printed digit; the new clock transition check reads 403 clock pins over 40 ps at SS (worst 70.49 ps) and 7 at TT
+   * - T10a
+     - each macro clock pin on its own buffer, clock drivers resized to 34 ps at SS, a net at the strongest cell split onto the same cell
+     - global route, stopped there
+     - not judged
+     -
+     -
+     - 1, at the tile's north-east corner
+     -
+     -
+     - `Tile clock transitions under 40 ps <t10_tile_clock_transition.rst>`_
+   * - T10b
+     - as T10a, split halves restarted from the weakest cell, a third repair after the setup repair
+     - ECO, then stopped
+     - +10.4 on the global route
+     - 0
+     - -36.6 on the global route (``config_q`` from the ``cfg_*`` ports)
+     - 0
+     -
+     - 4,138.4 (global route)
+     - `Tile clock transitions under 40 ps <t10_tile_clock_transition.rst>`_
+   * - T10c
+     - as T10b, split halves on the driver's cell from before the repair, macro feed buffers kept under the target (3 threads, separate checkout)
+     - global route
+     - +11.0
+     - 0
+     - -10.8
+     - 0
+     -
+     - 4,140.6 (global route)
+     - `Tile clock transitions under 40 ps <t10_tile_clock_transition.rst>`_
+   * - T10
+     - T10c's scripts (commit 5052bc3) by ``make final-tile``, 8 threads, from T9b's placement
+     - final
+     - -5.7
+     - -12.4
+     - +6.7
+     - 0
+     - 0
+     - 4,143.3
+     - `Tile clock transitions under 40 ps <t10_tile_clock_transition.rst>`_: 0 clock pins over 40 ps at every corner (worst 34.60 ps at SS); the ECO read +2.2 ps
+   * - T11
+     - T10 with the ECO's setup repair 10 ps clear (``ECO_SETUP_MARGIN=10``), from T10's routed database
+     - final and sign-off
+     - +4.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,143.3
+     - `Tile clock transitions under 40 ps <t10_tile_clock_transition.rst>`_: ``signoff run signoff/dfly_tile.toml -j 8 --record``: SIGNOFF PASS, 27 checks, setup +5.6 ps, hold +6.4 ps, IR 0.39%; clock transitions as T10; clock layer check fails, 165.03 um outside M5-M6
    * - F1
      - row top on the frozen RTL and T5's views, from synthesis
      - global route
