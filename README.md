@@ -34,8 +34,8 @@ The RTL is frozen at commit 43874d2 (specification, section RTL freeze). Three c
 | Idle power against full load | at most 15% | not measured on final netlists | `scripts/power_ratio.tcl` |
 | Hold buffers | under 10% of cell area | tile 5.3% (T11), row top 1.8%, all levels 4.4% (F16) | `scripts/design_stats.py` |
 | Static IR drop | 1.0% tile, 2.0% row | tile 0.39% on VSS and 0.35% on VDD (T11 sign-off), 0.37% before (T6 to T9); row FAIL, 3.48% on VDD and 2.98% on VSS (F16 sign-off); the current grid reads 1.46% on VDD on F16's database (probe, F17 record), not yet measured on a routed F17 | sign-off `ir` |
-| Line and branch coverage | 90% each | 100% of lines (804 of 804) and 100% of branches (327 of 327) (row bench, CI's `--only lock,design,bench,coverage,mutants -j 6` with signoff 1.6d on the RTL of 161eb30, run on commit 6794867) | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (the same CI run). Survivor 13 (tile 3 loading its configuration a cycle early) is caught by the check that every tile owing credits sends its first one in the same cycle after `CONTROL.ENABLE` is set. Survivor 20 holds the allocator's state gate open and changes no pin; the project's `idle_gates` check fails on it. Survivors 103 and 107 change no port either: 103 loads the route stage's data registers while no flit is in them, and every reader of those registers is qualified by the stage's valid bit; 107 rewrites the router's own row of the merge table every cycle, which differs from the design only in the cycle after a `ROUTER` write, while the specification allows no traffic | `signoff run --only mutants`, `make check-idle-gates` |
+| Line and branch coverage | 90% each | 100% of lines (804 of 804) and 100% of branches (327 of 327) (row bench, CI's `--only lock,design,bench,coverage,mutants -j 6` with signoff 1.6d on the RTL of 161eb30, run on commit 6a9dffc, whose `core_reset` run also drops an access held through a core reset by an AXI reset) | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (the same CI run). Survivor 13 (tile 3 loading its configuration a cycle early) is caught by the check that every tile owing credits sends its first one in the same cycle after `CONTROL.ENABLE` is set. Survivor 20 holds the allocator's state gate open and changes no pin; the project's `idle_gates` check fails on it. Survivors 103 and 107 change no port either: 103 loads the route stage's data registers while no flit is in them, and every reader of those registers is qualified by the stage's valid bit; 107 rewrites the router's own row of the merge table every cycle, which differs from the design only in the cycle after a `ROUTER` write, while the specification allows no traffic. Beyond sign-off's own mutants, a copy of the RTL whose AXI slave keeps `ar_held` through its reset (`rtl/row_axi.sv`) fails the `core_reset` run: a read held through a core reset is answered after an AXI reset has dropped it | `signoff run --only mutants`, `make check-idle-gates` |
 
 ## Known issues
 
