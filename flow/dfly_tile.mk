@@ -16,9 +16,9 @@ dfly_tile_place = REPAIR_SETUP=1 DETAIL_DISPLACEMENT= FLOP_VT=L SCAN_INVERTER=IN
   SCAN_CHAINS=core_clk:0,1,2,3
 
 # clock tree and its repair
-# Clock drivers are resized to 34 ps at SS on placement parasitics, 15% under the specification's 40 ps: T9's
-# macro clock buffers read 64.6 ps at its tree stage and were reported at 70.5 ps routed and extracted (+9%).
-# The ECO resizes them again on extracted parasitics to 38 ps.
+# Clock drivers are resized to 34 ps at SS on placement parasitics, 15% under the specification's 40 ps, since
+# routed and extracted clock nets read up to 9% more than at the tree stage (T9's macro clock buffers: 64.6 and
+# 70.49 ps). The ECO resizes them again on extracted parasitics to 38 ps.
 dfly_tile_cts = CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L CTS_TREE_BUFFER=BUFx8_ASAP7_75t_L \
   CTS_BUFFERS=BUFx4_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx12f_ASAP7_75t_L MACRO_BUFFER=BUFx12f_ASAP7_75t_L MACRO_BUFFER_DELAY=50 MACRO_CANDIDATES=8 \
   CTS_MAX_FANOUT=10 CLOCK_SLEW_TARGET=34
@@ -37,8 +37,8 @@ dfly_tile_route = ROUTE_LAYERS=M2-M6 LAYER_ADJUSTMENT=0.25 ROUTE_ITERATIONS=64 A
 # ECO on the routed tile
 # The flow's extraction gave exactly sign-off's slews and hold on T5, so the slew margin only covers the nets
 # that the ECO routes again and their neighbours' coupling. Hold is kept 6 ps clear for flat timing of the row.
-# On T10 the ECO read +2.2 ps of setup at SS and the routed, extracted tile -5.7 ps after it, so setup is
-# repaired 10 ps clear.
+# Routing the ECO's changed nets again costs setup (8 ps on T10: +2.2 ps in the ECO, -5.7 ps routed and
+# extracted), so the ECO repairs setup 10 ps clear.
 dfly_tile_eco = ECO_HOLD_MARGIN=6 ECO_SLEW_MARGIN=2.5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET=38 \
   ECO_SETUP_MARGIN=10
 

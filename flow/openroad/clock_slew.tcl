@@ -84,7 +84,7 @@ proc clock_slew_driver {net} {
 
 # A net whose driver is already the strongest of its family is split: a copy of the driver, on the same inputs,
 # takes the sinks of the far half of the net's extent along its longer side, and each driver moves to the middle
-# of its own sinks. On the tree stage of the tile five nets of long wires stayed over the target with a BUFx24.
+# of its own sinks. At the tile's tree stage five nets stay over the target with a BUFx24 otherwise.
 proc clock_slew_split {net driver} {
   set block [ord::get_db_block]
   set sinks {}
@@ -119,10 +119,10 @@ proc clock_slew_split {net driver} {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  # Each half starts again from the cell that the driver had before its first repair, which loads the net ahead less
-  # than the strongest and keeps the stage's delay near the one that the tree was balanced with; the next
-  # passes size it up as far as its half needs. With the weakest cell of the family instead, the split
-  # branches of the tile's configuration clock came out 40 ps later than the tree had them.
+  # Each half starts again from the cell that the driver had before its first repair, which loads the net ahead
+  # less than the strongest and keeps the stage's delay near the one that the tree was balanced with; the next
+  # passes size it up as far as its half needs. The weakest cell of the family would leave each split stage
+  # slower than the tree has it (40 ps over the tile's configuration clock branches).
   set original [dict get $::clock_slew_original [$driver getName]]
   foreach inst [list $driver $copy] group [list $near $far] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]

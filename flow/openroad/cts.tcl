@@ -156,8 +156,8 @@ while 1 {
 # and one BUFx12f for both pins of a macro reached 64.6 ps at SS on placement parasitics. The candidates are those
 # whose output arrives nearest the mean less MACRO_BUFFER_DELAY at the first corner, and each pin keeps the one
 # that brings it nearest the mean at both corners, measured with the new wires, among those whose net stays
-# under the clock transition target with the new wire. A delay buffer far from the macros that fed two macro
-# buffers had to be split, and the split moved the long wire to the net ahead of it, six times in a row.
+# under the clock transition target with the new wire: a feed buffer far from the macros carries a long wire
+# that the clock transition repair can only split, and each split moves that wire to the net ahead of it.
 set first [lindex $::env(CORNERS) 0]
 set mean [lindex [dict get $means $first] 0]
 set ranked {}
@@ -224,8 +224,9 @@ report_clock_latency -digits 1
 # setup here, hold in a session of its own
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 detailed_placement
-# Legalizing and the setup repair, which also sizes clock gates for their enables, took one net of the tile from
-# under the target to 40.6 ps, so the clock transitions are repaired once more on the legal placement.
+# Legalizing and the setup repair, which also sizes clock gates for their enables, can take a clock net over the
+# target again (one net of the tile to 40.6 ps), so the clock transitions are repaired once more on the legal
+# placement.
 if {[repair_clock_slew $::env(CLOCK_SLEW_TARGET) {estimate_parasitics -placement}]} {
   detailed_placement
 }
