@@ -44,7 +44,7 @@ Trials
      - as T10a, a split net's halves restarted from the weakest cell, and a third repair after the setup
        repair
      - global route clean; hold at SS -36.6 ps (TNS -142.7 ps) at the global route stage against +0.1 ps for
-       T9b, all on ``config_q`` registers from the ``cfg_*`` ports; the split branches of the configuration
+       T9b, the worst five on ``config_q`` registers from the ``cfg_*`` ports; the split branches of the configuration
        clock had come out on ``BUFx8`` cells and 40 ps later than the tree had them (``u_config_gate`` to
        ``config_q[11]`` at 394.4 ps against 309.2 ps at the port budget's reference register); stopped in
        the ECO
@@ -57,7 +57,8 @@ Trials
 T10 and T11
 -----------
 
-T10 is ``make final-tile FLOW_THREADS=8`` on commit 5052bc3 from T9b's placement (73 minutes from the tree
+T10 is ``make final-tile FLOW_THREADS=8`` on commit 5052bc3 from T9b's placement (later commits changed only the
+comments of these scripts) (73 minutes from the tree
 to the final report). Its tree stage repaired 228 clock drivers and split 6 nets after the tree, 7 drivers and
 2 nets after the macro buffers, and 8 drivers and 2 nets after the setup repair, among them the configuration
 clock gate, which got a copy. Each macro clock pin has its own ``BUFx12f`` now.
